@@ -1,0 +1,270 @@
+madocite-ldm design plan
+========================
+
+madocite-ldm measures frame loss and two-way delay for the OAM sessions of a
+carrier access switch. The packet processor hands it one two-beat descriptor
+for each Y.1731 LMR or DMR and each RFC 6374 loss or delay response. The top
+registers the descriptor, reads the session's configuration word, widens MPLS
+timestamps and sends the request to one of four identical slices. The slice
+reads the session's previous state, computes loss or delay, bins the delay
+and writes the state back. Every packet, including the in-band configuration
+and histogram requests and malformed packets, returns exactly one 128-bit
+result record. The block runs on one clock at 8.57 ns (116.64 MHz) in IHP
+SG13G2 and takes one request every two cycles.
+
+What is seen at the ports (packet and record layouts, the rules where
+requests meet, reset) is specified in the interface document. This document
+covers how the block is built, laid out and clocked, and where its sizes and
+margins come from.
+
+Levels
+------
+
+=========  =============  ================  =======================================  =============
+Level      Module         Instances         SRAMs                                    Planned cells
+=========  =============  ================  =======================================  =============
+top        ``ldm_top``    1                 4 x RM_IHPSG13_1P_512x32 (configuration)  13,000 own
+partition  ``ldm_slice``  ``u_slice0..3``   4 x RM_IHPSG13_1P_512x64 (state)          16,000
+=========  =============  ================  =======================================  =============
+
+The slice is hardened once and placed four times. Its only parameter is
+``PROFILES``, the number of threshold profiles. It is set by its default in
+``ldm_pkg``, because a hardened block is instantiated with no override. Both
+levels have the modes ``func`` (8.57 ns) and ``shift`` (scan shift at 40 ns
+on the same tree, with ``scan_en`` and ``test_mode`` held at 1).
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the last beat of a packet is taken.
+
+=====  =====  ====================================================================
+Cycle  Level  Work
+=====  =====  ====================================================================
+0      top    last beat into the input register, beat 0 already in its hold register
+1      top    framing result, decode, MPLS timestamp widening, slice select,
+              configuration address to the four banks
+2      top    configuration word into the register beside its bank; the request
+              waits here for an even slot and a free result entry
+3      top    request on ``req_*`` of the selected slice
+4      slice  c0: state read address to the four state SRAMs (always an even cycle)
+5      slice  c1: state words into registers at the SRAM pins, delay subtractions,
+              profile select
+6      slice  c2: forward select, loss, delay with clamp, bin compare
+7      slice  c3: histogram update, variation, new state and result record
+              into the output register
+8      top    result buses merged into the output register or the FIFO
+9      top    ``res_valid`` at the port; the slice writes the state back (c5, odd)
+=====  =====  ====================================================================
+
+The nominal latency is 9 cycles, and 10 when the request waits one cycle
+for its slot. The target is 15, so closure may add up to five registers, but
+only ahead of the issue stage, after the merge, or equally on all four
+request and result paths. The slice's c0 to c5 never move, because the
+write-back parity and the forward window depend on them, and the merge has
+no ready, so every slice must answer at the same turnaround.
+
+The top issues only in even cycles, from a phase register that reset clears.
+Every slice therefore reads its SRAMs in even cycles and writes them in odd
+ones, and a single-port SRAM serves one read and one write per request with
+no conflict.
+
+Flow control
+~~~~~~~~~~~~
+
+``desc_ready`` is a register. Its next value is computed from the next state
+of the input register and the stage-2 register, so a beat taken in the
+following cycle always has a place. Cycles 1 and 2 stall together. While a
+request waits in cycle 2 no configuration read starts, so the word in the
+register beside the bank stays the waiting request's.
+
+A request takes a result entry when it issues and frees it when its record is
+taken at the port. The store is the output register plus eight FIFO entries,
+so there are nine entries. With ``res_ready`` high an entry is held from
+issue (end of cycle 2) to the port (end of cycle 9), seven cycles, so at one
+request every two cycles four entries are in use and five are spare.
+
+State and forwarding
+--------------------
+
+Each slice owns the sessions whose low two bits equal its index and keeps 256
+bits for each of its 512 sessions, in two pairs of SRAMs.
+
+=================  =========================================================
+SRAM               Word
+=================  =========================================================
+counter A          rx_far [63:32], tx_far [31:0]
+counter B          rx_near [63:32], tx_near [31:0]
+delay A            bin 1, bin 0, loss_ref, delay_ref, last delay (30 bits)
+delay B            bins 5, 4, 3 and 2
+=================  =========================================================
+
+A request that changes state reads all four words in c0 and writes all four
+back in c5. Its new state is ready at the end of c3, so the next two requests
+of the same session (two and four cycles later) read words that are stale.
+In c2 the forward select compares the 9-bit local session of its request with
+those of the requests in c4 and c6, which hold their new state in registers,
+and picks for each 128-bit half the SRAM word, the c4 state or the c6 state,
+the nearer one first. Requests that write no state (profile writes, errors,
+disabled sessions) never match. The compare and the three-way mux stay in
+one cycle. The loop through them is short, because the new counters and the
+new delay come from the request, and only the bins and flags depend on the
+old state.
+
+Profile writes reach all four slices in the same cycle and update the
+profile registers at the end of their c1. Requests behind them select their
+thresholds in their own c1, two or more cycles later, so each request bins
+against the profiles written by the packets that ended before it.
+
+Memories
+--------
+
+==========================  ====================  ==============  ==========================
+SRAM                        Where                 Address         Holds
+==========================  ====================  ==============  ==========================
+configuration bank i        top, beside slice i   session[10:2]   configuration words
+counter pair (2 x 512x64)   slice, north edge     session[10:2]   previous counters
+delay pair (2 x 512x64)     slice, south edge     session[10:2]   previous delay, flags, bins
+==========================  ====================  ==============  ==========================
+
+Every SRAM sits behind a wrapper (``ldm_sram_512x32``, ``ldm_sram_512x64``)
+that ties the BIST inputs inactive, ``A_DLY`` high as the datasheet asks, and
+``A_BM`` high, since every write is a full word. A configuration write also
+sets the read enable, so the bank's output shows the new word and the record
+echoes it.
+
+At the slow corner the SRAM's clock-to-output is 6.38 to 6.59 ns in its
+Liberty tables, about 6.9 ns with the 5% derate. Its output goes straight
+into a register at its pins, which leaves about 8.57 - 6.9 - 0.25 - 0.1 = 1.3
+ns for setup and the clock difference between the SRAM and that register.
+Its input hold time at the slow corner is up to 0.85 ns on ``A_ADDR`` and the
+enables, and 1.03 to 1.22 ns on ``A_DIN``, so its inputs come from registers
+and are expected to get two delay cells on each data bit.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of about 1,600 by 1,166 um. The four state SRAMs are
+784.48 by 191.34 um each, 0.600 mm2 together. At the planned 52% utilization
+with the SRAMs counted, the core of 1.866 mm2 leaves 0.52 x 1.866 - 0.600 =
+0.370 mm2 for standard cells, about 16,000 cells with a sixth of them scan
+flops. The counter pair sits side by side along the north edge with its pins
+facing south, and the delay pair along the south edge, flipped, with its pins
+facing north. The pipeline fills the band between them, about 740 um tall.
+
+The ports sit on the east edge, within that band, with the clock pin in the
+middle of the edge. About 500 signal pins share 740 um, about 1,540 tracks on
+one horizontal layer, so a third of them are used. Every input and output is
+registered within about 150 um of its pin. A 50 um strip could not hold the
+521 port flops and their buffers.
+
+Top
+~~~
+
+The top is about 3,980 by 2,460 um (1.62 to 1), long edge south. The four
+slices form two columns with a spine about 700 um wide between them.
+
+==============  ==========  ===========
+Instance        Place       Orientation
+==============  ==========  ===========
+``u_slice0``    south-west  R0
+``u_slice1``    south-east  MY
+``u_slice2``    north-west  MX
+``u_slice3``    north-east  R180
+==============  ==========  ===========
+
+The mirroring puts every slice's ports on the spine. The channel between the
+south and north slice of a column is 50 um and holds nothing. The spine holds
+all of the top's logic and SRAMs. Configuration bank i and its output
+register sit beside slice i's port edge. The south band, at the spine's south
+end next to the pins, holds the input registers, decode, issue, result merge,
+FIFO and output register. The merge of slices 2 and 3 sits beside them, so
+only one result bus runs the length of the spine.
+
+The spine's width is a configuration bank (417 um) plus a routing lane of at
+least 280 um. Past banks 0 and 1 the lane carries the request bus and valids
+(about 370 wires), the merged result bus of slices 2 and 3 (129), the
+address, enables and write data of banks 2 and 3 (44) and about 13 reset,
+scan and status wires. In 280 um there are 666 tracks on each of Metal2 and
+Metal4 and 122 on TopMetal1, so the lane is less than half full.
+
+Every port sits on the south edge, inside the spine's width, in the pin order
+written in the integration notes.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+=======  ====================  ======================
+Level    Signals               Grid
+=======  ====================  ======================
+slice    Metal1 to Metal5      Metal5, TopMetal1
+top      Metal1 to TopMetal1   Metal5, TopMetal1, TopMetal2
+=======  ====================  ======================
+
+In the slice, Metal5 straps cross the SRAMs' Metal4 supply pins, and the
+TopMetal1 straps are the slice's supply pins. In the top, TopMetal2 straps
+run east to west over the whole die and drop onto the slices' TopMetal1
+pins. The block is fed where those straps meet its east and west edges. Wide
+TopMetal2 lines keep 5 um apart where they run side by side for over 50 um
+(the kit's TM2.bR). The 3% static IR-drop target is split into 2.0% inside a
+slice and 1.0% in the top, since the drops add.
+
+Clock
+-----
+
+The clock enters at the middle of the spine's south edge. A balanced trunk
+runs north up the spine to the die's center, splits north and south to the
+latitude of the slices' clock pins, and then east and west to the four pins,
+so every slice tap sees the same delay. The top's own registers and banks
+hang off the trunk with a delay that matches a slice's own insertion. The
+south band is clocked from the south branch, after the first split, and never
+from the root. SRAM clock pins are balanced to the registers, without
+deliberate skew.
+
+We measure skew as the latest late arrival minus the earliest early arrival
+over every flop and SRAM clock pin of both levels, at the slow corner with the
+5% derate, crediting only the root that all sinks share. With a spread S,
+total insertion L and shared root C, that is S + 0.1 (L - C). With L = 3.5 ns
+(the limit is 5.1 ns), C of at least 1.2 ns ahead of the first split and S of
+at most 0.35 ns, the skew is 0.35 + 0.1 x 2.3 = 0.58 ns against the 0.7 ns
+target. A south-band register clocked near the root (C near 0.1 ns) would give
+0.45 + 0.34 = 0.79 ns, which is why the south band hangs after the split.
+
+Reset and test
+--------------
+
+``rst_n`` is synchronized in ``ldm_reset_sync`` (two stages, asynchronous
+assert, synchronous release) and goes to the slices as a timed signal. In
+``shift`` mode ``test_mode`` bypasses the synchronizer. After release the top
+clears its banks and every slice clears its state SRAMs, one word a cycle for
+512 cycles, and ``desc_ready`` stays low until the top and all four
+``init_done`` are done. A slice ignores ``req_valid`` while ``init_done`` is
+low, so a request can never meet the clear on the SRAM port.
+
+The slices gate the clock of their profile registers and wide pipeline
+registers through ``ldm_clock_gate`` (sg13g2_slgcp_1, test enable from
+``scan_en`` or ``test_mode``). Every register is a scan flop. Each slice has
+two chains of about 1,700 flops. Top-level chain k runs through the top's own
+segment k and then slice k/2's chain k mod 2, about 2,000 flops a chain.
+
+Budgets
+-------
+
+The top's port budgets count from the mean register clock arrival: 3.2 ns for
+``desc_*`` and 3.6 ns for ``res_*``, with ``desc_ready`` and ``res_ready``
+taking their own bus's figure, and 10 ns for every port in ``shift``.
+
+The slice's ports have 4.3 ns outside and 3.3 ns inside, in both directions,
+each counted from its own level's mean register arrival. With 0.25 ns of
+uncertainty and 0.7 ns kept for the clock difference between a top register
+and a slice register, a crossing adds up to 4.3 + 3.3 + 0.25 + 0.7 = 8.55 ns
+of the 8.57 ns period. At least 0.1 ns outside is left for hold. A request
+crosses from the south band to a north slice over 2.1 to 2.5 mm, which
+buffered costs about 1 ns, well inside 4.3 ns.
+
+Hold buffers must stay under 10% of cell area. We expect about 2% for the
+slice boundaries and about 2.3% for the SRAM inputs (1,152 data pins with two
+delay cells each).
