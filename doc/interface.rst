@@ -96,6 +96,9 @@ Bits            Field
 [255:112]       reserved, ignored
 ==============  =================================================================
 
+All other bits of beat 0, and the fields that the packet's kind does not
+use, are ignored.
+
 A timestamp of 80 bits holds the nanoseconds in its low 32 bits and the
 seconds in its high 48 bits, as in IEEE 1588. T4 has its nanoseconds in
 [63:32] and its seconds in [111:64].
@@ -146,7 +149,9 @@ that puts the timestamp nearest to T4. With ``s`` the 32-bit seconds,
 * if ``d >= 2^31``, the upper bits are ``hi - 1`` when ``s > lo`` and ``hi``
   otherwise;
 
-both modulo 2^16. The nanoseconds are kept as they are.
+both modulo 2^16, so at the ends of the 48-bit range the widened timestamp
+lands 2^48 seconds away and the delay is clamped. The nanoseconds are kept as
+they are.
 
 Configuration word
 ------------------
@@ -202,8 +207,9 @@ ETH-LM and MPLS-LM
     * ``far = ((tx_far - p.tx_far) - (rx_far - p.rx_far)) mod 2^32``
     * ``near = ((tx_near - p.tx_near) - (rx_near - p.rx_near)) mod 2^32``
 
-    A loss is negative when its bit 31 is set. With ``loss_clamp`` set a
-    negative loss is reported as 0. If ``loss_ref`` is clear, both losses
+    A loss is negative when its bit 31 is set, and its negative flag is set.
+    With ``loss_clamp`` set a negative loss is reported as 0, and the flag
+    is still set. If ``loss_ref`` is clear, both losses
     are reported as 0 with flag NOREF and no negative flags. The four
     counters are stored and ``loss_ref`` is set. The delay part of the
     state is kept.
@@ -221,8 +227,8 @@ ETH-DM and MPLS-DM
     number if ``delay_ref`` is set and the new delay has no clamp flag.
     Otherwise it is 0 with flag NOVAR.
 
-    The delay is binned against the session's profile and its bin is
-    incremented unless it is at 65,535. The delay is stored as the last
+    The delay, clamped or not, is binned against the session's profile and
+    its bin is incremented unless it is at 65,535. The delay is stored as the last
     delay, and ``delay_ref`` is set if it has no clamp flag and cleared
     otherwise. The counters and ``loss_ref`` are kept.
 
@@ -230,7 +236,8 @@ CFG-WRITE
     If the profile field of the new word is ``PROFILES`` or more, an error
     record (PROFILE) is returned and nothing changes. Otherwise the word is
     written and the session's state is cleared. The record echoes bits
-    [7:0] of the new word.
+    [7:0] of the new word, reserved bits included. The profile is checked
+    whether or not the word enables the session.
 
 PROF-WRITE
     If the profile index is ``PROFILES`` or more, an error record (PROFILE)
