@@ -18,6 +18,10 @@ sdc = ["constraints/ldm_slice.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The slice's bench runs inside the whole block, which has the configuration banks
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # Port budgets of the slice, from the plan's budget section
 [[timing.port]]
 name = ["*"]
@@ -40,3 +44,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# The SRAM Liberty limits A_DOUT to 6.4e-14 pF, a value meant in farads, which no load meets.
+# Both SDC files hold these pins to 64 fF, the top of their delay tables.
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units; the SDC sets 0.064 pF"
