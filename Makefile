@@ -1,0 +1,126 @@
+# madocite-ldm build: the slice and the top, stage by stage, each stage from the last one's checkpoint
+
+THREADS := 4
+export THREADS
+
+include flow/common/kit.mk
+include flow/ldm_slice.mk
+-include flow/ldm_top.mk
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS := yosys -c
+RUN := flow/common/run.sh
+SLICE_ENV := env CORNERS='$(SLICE_CORNERS)' MACRO_LIBS_SLOW='$(SLICE_MACRO_LIBS_SLOW)' \
+  MACRO_LIBS_FAST='$(SLICE_MACRO_LIBS_FAST)'
+stamp = printf '%s\n' $(foreach setting,$(1),'$(setting)=$($(setting))') | flow/common/stamp.sh
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE help ci model-test vectors-check slice-function top-function slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
+  slice-early slice-times clean-slice
+
+help:
+	@echo "make slice-synth | slice-floorplan | slice-scan | slice-pdn | slice-place"
+	@echo "make slice-check    floorplan and scan targets on the placed slice"
+	@echo "make slice-early    sign-off of the placed slice's constraints (signoff --early)"
+	@echo "make slice-times    elapsed time of each slice stage"
+
+FORCE:
+
+$(SLICE_BUILD):
+	@mkdir -p $@/logs $@/reports
+
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, a value in farads
+# that stops repair_design (RSZ-0169). OpenROAD reads a copy with 0.064 pF, the top of that pin's
+# delay tables.
+$(SLICE_BUILD)/kit/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< >$@
+
+# Slice stages. A stage's stamp lists its settings and the hash of every input, and is
+# rewritten only when that content changes.
+
+$(SLICE_BUILD)/1_synth.sha: FORCE | $(SLICE_BUILD)
+	@$(call stamp,$(SLICE_SYNTH_SETTINGS)) $@ $(SLICE_RTL) flow/slice/1_synth.tcl flow/common/synth_summary.py
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.sha
+	$(RUN) $(SLICE_BUILD)/logs/1_synth.log $(YOSYS) flow/slice/1_synth.tcl
+	python3 flow/common/synth_summary.py $(addprefix $(SLICE_BUILD)/reports/1_synth_stat,.json _cells.json \
+	  _unbuffered.json) | tee $(SLICE_BUILD)/reports/1_synth_summary.txt
+
+SLICE_KIT_LIBS := $(SLICE_MACRO_LIBS_SLOW) $(SLICE_MACRO_LIBS_FAST)
+
+$(SLICE_BUILD)/2_floorplan.sha: $(SLICE_BUILD)/1_synth.v $(SLICE_KIT_LIBS) FORCE
+	@$(call stamp,$(SLICE_FLOORPLAN_SETTINGS)) $@ $< flow/slice/2_floorplan.tcl flow/common/liberty.tcl \
+	  $(SLICE_KIT_LIBS)
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.sha
+	$(RUN) $(SLICE_BUILD)/logs/2_floorplan.log $(SLICE_ENV) $(OPENROAD) flow/slice/2_floorplan.tcl
+
+$(SLICE_BUILD)/3_scan.sha: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_KIT_LIBS) FORCE
+	@$(call stamp,$(SLICE_SCAN_SETTINGS)) $@ $< flow/slice/3_scan.tcl flow/common/liberty.tcl \
+	  $(SLICE_KIT_LIBS)
+
+$(SLICE_BUILD)/3_scan.odb: $(SLICE_BUILD)/3_scan.sha
+	$(RUN) $(SLICE_BUILD)/logs/3_scan.log $(SLICE_ENV) $(OPENROAD) flow/slice/3_scan.tcl
+
+$(SLICE_BUILD)/4_pdn.sha: $(SLICE_BUILD)/3_scan.odb $(SLICE_KIT_LIBS) FORCE
+	@$(call stamp,$(SLICE_PDN_SETTINGS)) $@ $< flow/slice/4_pdn.tcl flow/common/liberty.tcl \
+	  $(SLICE_KIT_LIBS)
+
+$(SLICE_BUILD)/4_pdn.odb: $(SLICE_BUILD)/4_pdn.sha
+	$(RUN) $(SLICE_BUILD)/logs/4_pdn.log $(SLICE_ENV) $(OPENROAD) flow/slice/4_pdn.tcl
+
+$(SLICE_BUILD)/5_place.sha: $(SLICE_BUILD)/4_pdn.odb $(SLICE_KIT_LIBS) FORCE
+	@$(call stamp,$(SLICE_PLACE_SETTINGS)) $@ $< flow/slice/5_place.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
+	  flow/common/liberty.tcl flow/common/port_registers.tcl flow/common/scan_chains.tcl \
+	  flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+
+$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/5_place.sha
+	$(RUN) $(SLICE_BUILD)/logs/5_place.log $(SLICE_ENV) $(OPENROAD) flow/slice/5_place.tcl
+
+slice-synth: $(SLICE_BUILD)/1_synth.v
+slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
+slice-scan: $(SLICE_BUILD)/3_scan.odb
+slice-pdn: $(SLICE_BUILD)/4_pdn.odb
+slice-place: $(SLICE_BUILD)/5_place.odb
+
+# Checks of the placed slice
+
+SLICE_CHECK_DB ?= $(SLICE_BUILD)/5_place.odb
+
+slice-check: $(SLICE_CHECK_DB)
+	$(RUN) $(SLICE_BUILD)/logs/check_floorplan.log $(SLICE_ENV) CHECK_DB=$(SLICE_CHECK_DB) \
+	  $(OPENROAD) flow/slice/check_floorplan.tcl
+	@grep -E '^(PASS|FAIL)' $(SLICE_BUILD)/logs/check_floorplan.log
+
+slice-early: $(SLICE_BUILD)/5_place.odb
+	signoff run signoff/ldm_slice.toml -j $(THREADS) --early $< --out build/signoff/ldm_slice.early
+
+slice-times:
+	@cat $(SLICE_BUILD)/logs/*.time
+
+clean-slice:
+	rm -rf $(SLICE_BUILD)
+
+# Function checks of each level: specification lock, design description, bench, coverage
+# and mutants
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+slice-function:
+	signoff run signoff/ldm_slice.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ldm_slice.function
+
+top-function:
+	signoff run signoff/ldm_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ldm_top.function
+
+model-test:
+	python3 model/test_model.py
+
+# Vectors are generated files and must equal what the generator writes now
+vectors-check:
+	rm -rf build/vectors && mkdir -p build/vectors
+	python3 model/gen_cases.py --out build/vectors
+	diff -r -q -x '.*' build/vectors tests/cases
+
+# Landing checks: model, function checks of both levels, the slice through placement with
+# its floorplan check and early sign-off, and the top's early sign-off
+ci: model-test slice-function top-function slice-check slice-early top-early

@@ -1,0 +1,31 @@
+# ldm_slice views for the top: the abstract, or the timing model of one corner
+read_db $::env(SLICE_VIEW_SOURCE)
+
+set view $::env(SLICE_VIEW)
+set out $::env(SLICE_VIEW_FILE)
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out
+  exit
+}
+
+# Timing model of one corner. With several corners in one session every view would get the slow
+# clock-to-output, so each corner has a session of its own.
+set upper [string toupper $view]
+read_liberty $::env(STDCELL_LIB_$upper)
+foreach lib $::env(MACRO_LIBS_$upper) {
+  read_liberty $lib
+}
+
+# write_timing_model counts the ports' driving cell into every arc, and the top adds its own
+# drivers, so the slice's SDC is read with set_driving_cell ignored.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(SLICE_VIEW_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ldm_slice_$view -cell_name ldm_slice $out
