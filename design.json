@@ -13,6 +13,7 @@
     "rtl/ldm_bin_select.sv",
     "rtl/ldm_clock_gate.sv",
     "rtl/ldm_delay_clamp.sv",
+    "rtl/ldm_delay_seconds.sv",
     "rtl/ldm_delay_sum.sv",
     "rtl/ldm_forward_select.sv",
     "rtl/ldm_loss.sv",

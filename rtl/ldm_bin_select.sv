@@ -1,4 +1,4 @@
-// Histogram bin of a delay: the number of thresholds at or below it
+// Histogram bin of a delay, counted as the thresholds at or below it
 module ldm_bin_select (
   input  logic [ldm_pkg::DELAY_BITS-1:0] raw,
   input  logic negative,

@@ -1,16 +1,12 @@
-// Two-way delay from its seconds and nanoseconds parts, clamped to 0 to 2^30 - 1
+// Two-way delay clamped to 0 to 2^30 - 1, with its clamp flags
 module ldm_delay_clamp (
-  input  logic [35:0] coarse,
-  input  logic [33:0] fine,
+  input  logic [35:0] sum,
   output logic [ldm_pkg::DELAY_BITS-1:0] raw,
   output logic [ldm_pkg::DELAY_BITS-1:0] delay,
   output logic negative,
   output logic over
 );
 
-  logic [35:0] sum;
-
-  assign sum = coarse + {{2{fine[33]}}, fine};
   assign raw = sum[29:0];
   assign negative = sum[35];
   assign over = !sum[35] && sum[34:30] != '0;

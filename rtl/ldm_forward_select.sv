@@ -1,4 +1,4 @@
-// Newest copy of one half of a session's state: pending in c4, just written, or stored
+// Newest copy of one half of a session's state, from the pending, the just written or the stored word
 module ldm_forward_select #(
   parameter int WIDTH = 128
 ) (

@@ -15,7 +15,7 @@ module ldm_profiles #(
   localparam int PROFILE_BITS = ldm_pkg::THRESHOLDS * ldm_pkg::DELAY_BITS;
 
   // Indices from PROFILES to 15 read as zero thresholds
-  logic [15:0][PROFILE_BITS-1:0] thresholds;
+  logic [16*PROFILE_BITS-1:0] thresholds;
 
   for (genvar p = 0; p < 16; p++) begin : g_profile
     if (p < PROFILES) begin : g_stored
@@ -40,12 +40,12 @@ module ldm_profiles #(
         end
       end
 
-      assign thresholds[p] = stored;
+      assign thresholds[p*PROFILE_BITS +: PROFILE_BITS] = stored;
     end else begin : g_absent
-      assign thresholds[p] = '0;
+      assign thresholds[p*PROFILE_BITS +: PROFILE_BITS] = '0;
     end
   end
 
-  assign selected = thresholds[select];
+  assign selected = thresholds[select*PROFILE_BITS +: PROFILE_BITS];
 
 endmodule

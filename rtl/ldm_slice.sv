@@ -60,20 +60,37 @@ module ldm_slice #(
     request <= req_data;
   end
 
-  // c1: decode, delay sums and profile select
+  // c0: seconds sum of the delay
+
+  logic [4:0] seconds_c0;
+  logic [4:0] seconds_c1;
+
+  ldm_delay_seconds u_delay_seconds (
+    .seconds1(request.payload[79:32]),
+    .seconds2(request.payload[159:112]),
+    .seconds3(request.payload[239:192]),
+    .seconds4(request.payload[319:272]),
+    .seconds(seconds_c0)
+  );
+
+  always_ff @(posedge clk) begin
+    seconds_c1 <= seconds_c0;
+  end
+
+  // c1: decode, delay sum and profile select
 
   logic valid_c1;
   logic [3:0] profile_index;
   logic is_loss;
   logic is_delay;
+  logic profile_write;
   logic disabled;
   logic profile_missing;
   logic error_c1;
   logic [3:0] code_c1;
   logic writes_c1;
   logic answers_c1;
-  logic [35:0] coarse_c1;
-  logic [33:0] fine_c1;
+  logic [35:0] delay_sum_c1;
   logic [127:0] operand_c1;
   logic [THRESHOLD_BITS-1:0] thresholds_c1;
 
@@ -88,6 +105,7 @@ module ldm_slice #(
   assign profile_index = request.payload[3:0];
   assign is_loss = request.op == OP_LM;
   assign is_delay = request.op == OP_DM;
+  assign profile_write = valid_c1 && request.op == OP_PROF;
   assign disabled = (is_loss || is_delay) && !request.cfg.enable;
   assign profile_missing = request.op == OP_PROF && 32'(profile_index) >= PROFILES;
   assign error_c1 = request.op == OP_ERR || disabled || profile_missing;
@@ -105,14 +123,17 @@ module ldm_slice #(
   end
 
   ldm_delay_sum u_delay_sum (
-    .timestamps(request.payload),
-    .coarse(coarse_c1),
-    .fine(fine_c1)
+    .seconds(seconds_c1),
+    .nanoseconds1(request.payload[31:0]),
+    .nanoseconds2(request.payload[111:80]),
+    .nanoseconds3(request.payload[191:160]),
+    .nanoseconds4(request.payload[271:240]),
+    .sum(delay_sum_c1)
   );
 
-  // Loss requests carry their four counters and delay requests the two delay parts
-  assign operand_c1[127:70] = request.payload[127:70];
-  assign operand_c1[69:0] = is_delay ? {coarse_c1, fine_c1} : request.payload[69:0];
+  // Loss requests carry their four counters and delay requests the unclamped delay
+  assign operand_c1[127:36] = request.payload[127:36];
+  assign operand_c1[35:0] = is_delay ? delay_sum_c1 : request.payload[35:0];
 
   // Profile writes take effect at the end of c1
   ldm_profiles #(
@@ -121,7 +142,7 @@ module ldm_slice #(
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
-    .write_valid(valid_c1 && request.op == OP_PROF),
+    .write_valid(profile_write),
     .write_index(profile_index),
     .write_thresholds(request.payload[4 +: THRESHOLD_BITS]),
     .select(request.cfg.profile),
@@ -173,7 +194,7 @@ module ldm_slice #(
     thresholds_c2 <= thresholds_c1;
   end
 
-  // c2: forward select, loss, delay and bin
+  // c2: forward select, delay clamp and bin
 
   logic [255:0] read_state;
   logic [255:0] written_state;
@@ -184,8 +205,6 @@ module ldm_slice #(
   logic [255:0] state_c4;
   logic [127:0] counters_c2;
   logic [127:0] history_c2;
-  logic [31:0] far_loss_c2;
-  logic [31:0] near_loss_c2;
   logic [DELAY_BITS-1:0] raw_delay_c2;
   logic [DELAY_BITS-1:0] delay_c2;
   logic negative_c2;
@@ -222,16 +241,8 @@ module ldm_slice #(
     .state(history_c2)
   );
 
-  ldm_loss u_loss (
-    .counters(operand_c2),
-    .previous(counters_c2),
-    .far_loss(far_loss_c2),
-    .near_loss(near_loss_c2)
-  );
-
   ldm_delay_clamp u_delay_clamp (
-    .coarse(operand_c2[69:34]),
-    .fine(operand_c2[33:0]),
+    .sum(operand_c2[35:0]),
     .raw(raw_delay_c2),
     .delay(delay_c2),
     .negative(negative_c2),
@@ -259,11 +270,9 @@ module ldm_slice #(
   logic [3:0] code_c3;
   logic writes_c3;
   logic answers_c3;
-  logic [3:0] profile_index_c3;
+  logic [127:0] operand_c3;
   logic [127:0] counters_c3;
   logic [127:0] history_c3;
-  logic [31:0] far_loss_c3;
-  logic [31:0] near_loss_c3;
   logic [DELAY_BITS-1:0] delay_c3;
   logic negative_c3;
   logic over_c3;
@@ -284,7 +293,7 @@ module ldm_slice #(
     .gated_clk(stage3_clk)
   );
 
-  // A loss request replaces the stored counters with its own
+  // The loss subtractions wait for c3, which keeps c2 down to the forward select
   always_ff @(posedge stage3_clk) begin
     tag_c3 <= tag_c2;
     kind_c3 <= kind_c2;
@@ -295,18 +304,16 @@ module ldm_slice #(
     code_c3 <= code_c2;
     writes_c3 <= writes_c2;
     answers_c3 <= answers_c2;
-    profile_index_c3 <= operand_c2[3:0];
-    counters_c3 <= operation_c2 == OP_LM ? operand_c2 : counters_c2;
+    operand_c3 <= operand_c2;
+    counters_c3 <= counters_c2;
     history_c3 <= history_c2;
-    far_loss_c3 <= far_loss_c2;
-    near_loss_c3 <= near_loss_c2;
     delay_c3 <= delay_c2;
     negative_c3 <= negative_c2;
     over_c3 <= over_c2;
     bin_c3 <= bin_c2;
   end
 
-  // c3: state update and record
+  // c3: loss, state update and record
 
   logic [DELAY_BITS-1:0] last_delay_c3;
   logic delay_ref_c3;
@@ -317,14 +324,24 @@ module ldm_slice #(
   logic next_delay_ref;
   logic next_loss_ref;
   logic [BINS*BIN_BITS-1:0] next_histogram;
+  logic [31:0] far_loss_c3;
+  logic [31:0] near_loss_c3;
   logic [127:0] record_c3;
   logic respond_c3;
   logic store_c3;
 
   assign {histogram_c3, loss_ref_c3, delay_ref_c3, last_delay_c3} = history_c3;
 
+  ldm_loss u_loss (
+    .counters(operand_c3),
+    .previous(counters_c3),
+    .far_loss(far_loss_c3),
+    .near_loss(near_loss_c3)
+  );
+
   ldm_state_update u_state_update (
     .operation(operation_c3),
+    .request_counters(operand_c3),
     .counters(counters_c3),
     .last_delay(last_delay_c3),
     .delay_ref(delay_ref_c3),
@@ -349,7 +366,7 @@ module ldm_slice #(
     .error(error_c3),
     .code(code_c3),
     .config_word(config_c3),
-    .profile_index(profile_index_c3),
+    .profile_index(operand_c3[3:0]),
     .loss_ref(loss_ref_c3),
     .far_loss(far_loss_c3),
     .near_loss(near_loss_c3),
@@ -369,6 +386,7 @@ module ldm_slice #(
   // Output register
 
   logic response_clk;
+  logic response_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,9 +396,11 @@ module ldm_slice #(
     end
   end
 
+  assign response_load = valid_c3 || rsp_valid;
+
   ldm_clock_gate u_response_gate (
     .clk(clk),
-    .enable(valid_c3 || rsp_valid),
+    .enable(response_load),
     .test_enable(test_enable),
     .gated_clk(response_clk)
   );

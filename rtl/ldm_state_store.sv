@@ -1,9 +1,9 @@
 // State memory of one slice: four 512x64 SRAMs with their pin registers and clear pass
 //
 // Reads are issued from the port register and land in registers at the SRAM outputs one cycle
-// later. Writes come from registers at the SRAM inputs, which keep the last written word, its
-// address and a flag for one cycle after the write, so the compare stage can forward it. After
-// reset we write zeros to all 512 words before init_done rises.
+// later. Writes come from registers at the SRAM inputs, which hold the last written word and its
+// address until the next write, and a flag marks the cycle after each write, so that the compare
+// stage can forward the word. After reset we write zeros to all 512 words before init_done rises.
 module ldm_state_store (
   input  logic clk,
   input  logic rst_n,

@@ -1,6 +1,7 @@
 // New session state after a request, with the saturating histogram increment
 module ldm_state_update (
   input  logic [2:0] operation,
+  input  logic [127:0] request_counters,
   input  logic [127:0] counters,
   input  logic [ldm_pkg::DELAY_BITS-1:0] last_delay,
   input  logic delay_ref,
@@ -39,6 +40,7 @@ module ldm_state_update (
     next_histogram = histogram;
     case (operation)
       OP_LM: begin
+        next_counters = request_counters;
         next_loss_ref = 1'b1;
       end
       OP_DM: begin
