@@ -353,6 +353,65 @@ class Run:
             count.write(f"{len(self.stim):08x}{len(self.expect):08x}\n")
 
 
+def nanosecond_pair(rng, total):
+    first = rng.randint(max(0, total - MASK32), min(MASK32, total))
+    return first, total - first
+
+
+def delay_packet(rng, session, family, seconds_sum, delay):
+    """DM packet whose seconds fields add up to seconds_sum and whose raw delay is delay."""
+    nanoseconds_sum = delay - seconds_sum * NS
+    taken = rng.randint(max(0, -nanoseconds_sum), min(2 * MASK32, 2 * MASK32 - nanoseconds_sum))
+    n1, n3 = nanosecond_pair(rng, taken)
+    n4, n2 = nanosecond_pair(rng, nanoseconds_sum + taken)
+
+    # Seconds near a 32-bit wrap now and then, which the MPLS widening must undo
+    base = rng.randint(1, 0xFFFE) << 32 | rng.choice([rng.getrandbits(32), MASK32 - 2])
+    residence = rng.randint(0, 3)
+    s1 = base
+    s2 = base + rng.randint(-5, 5)
+    s3 = s2 + residence
+    s4 = s1 + residence + seconds_sum
+    if family == "mpls":
+        return mpls_dm(session, (s4, n4), (s1 & MASK32, n1), (s2 & MASK32, n2), (s3 & MASK32, n3))
+    return eth_dm(session, (s4, n4), (s1, n1), (s2, n2), (s3, n3))
+
+
+CLEAR_SWEEP_RESET = [word << 2 | word % 4 for word in range(512)]
+
+
+def clear_sweep(run, sessions):
+    """Leaves the configuration and state words of the sessions non-zero, resets, and reads them."""
+    rng = run.random
+    binned = 1 % PROFILES
+    flat = 2 % PROFILES
+    run.send(prof_write(0x000, binned, [100, 200, 300, 400, 500]))
+    run.send(prof_write(0x001, flat, [0] * 5))
+
+    # Words whose addresses differ in one bit get different profiles, and every reply follows all
+    # the writes, so a stuck bank or state address bit shows as a wrong bin or a variation.
+    for session in sessions:
+        profile = binned if bin(session >> 2).count("1") % 2 else flat
+        run.send(cfg_write(session, config_word(profile, clamp=session & 4 != 0, extra=rng.getrandbits(32))))
+    for session in sessions:
+        record = run.dm(session, "mpls" if session & 8 else "eth", rng.randint(50, 450))
+        assert flags_of(record) == ldm.NOVAR
+
+    # The last request that the slices see before the reset is a profile write, which must not
+    # outlive it
+    run.send(prof_write(0x002, binned, [1_000_000] * 5))
+    run.drain()
+    run.reset(2)
+    for session in sessions:
+        packet = eth_lm(session, 1, 2, 3, 4) if session & 8 else mpls_lm(session, 1, 2, 3, 4)
+        assert error_record(run.send(packet), ldm.DISABLED)
+        assert bins_of(run.send(hist_read(session))) == [0] * 6
+    for slice_index in range(4):
+        session = next(session for session in sessions if session % 4 == slice_index)
+        run.send(cfg_write(session, config_word(binned)))
+        assert bin_of(run.dm(session, "eth", 250)) == 5
+
+
 def sorted_thresholds(rng, low, high):
     return sorted(rng.randint(low, high) for _ in range(5))
 
@@ -564,6 +623,15 @@ def kinds():
         run.dm(session, "eth", 12_345)
         run.dm(session, "mpls", 12_346)
         run.send(hist_read(session))
+
+    # Every bin of every slice counted past 256, in back-to-back replies to one session
+    for session in sessions:
+        run.send(hist_read(session))
+        values = sorted(run.model.thresholds[field_profile(run.model.config[session])])
+        delays = [values[0] - 1] + values
+        for number in range(6 * 260):
+            run.dm(session, "mpls" if number // 6 % 2 else "eth", delays[number % 6])
+        assert bins_of(run.send(hist_read(session))) == [260] * 6
     run.end()
     return run
 
@@ -776,6 +844,10 @@ def reset():
     run.reset(5)
     cleared(links, first_beat=True)
     traffic(links[:1], 10)
+
+    # Each of the 512 word addresses once, in a bank that turns with the address. The limits run
+    # covers the other three banks at each address.
+    clear_sweep(run, CLEAR_SWEEP_RESET)
     run.end()
     return run
 
@@ -943,6 +1015,72 @@ def limits():
             assert bin_of(record) != 5
     counts = bins_of(run.send(hist_read(watched)))
     assert counts[2] >= len(INVALID_PROFILES)
+
+    # Every threshold bit of every profile, set in one round and clear in the other. A delay equal
+    # to a threshold and one below it show that bit stuck at either value, in each slice.
+    owners = {index: [session_in(k, 0x140 + index) for k in range(4)] for index in range(PROFILES)}
+    for index, group in owners.items():
+        for session in group:
+            run.send(cfg_write(session, config_word(index)))
+    for complement in (False, True):
+        table = {}
+        for index in range(PROFILES):
+            values = []
+            for k in range(ldm.THRESHOLDS):
+                clear = (7 * index + 5 * k) % 30
+                value = ldm.DELAY_MAX ^ 1 << clear ^ 1 << (clear + 13) % 30
+                values.append(value ^ ldm.DELAY_MAX if complement else value)
+            table[index] = values
+            run.send(prof_write(session_in(index % 4, 0x3D), index, values))
+        for index, values in table.items():
+            for value in values:
+                for number, session in enumerate(owners[index]):
+                    family = "mpls" if (number + value) % 2 else "eth"
+                    at = bin_of(run.dm(session, family, value))
+                    below = bin_of(run.dm(session, family, value - 1))
+                    assert at == below + 1, (index, value, at, below)
+
+    # A negative delay reaches only zero thresholds, so a threshold of a single bit must stop it
+    for bit in range(31):
+        values = [1 << (bit + 6 * k) % 30 if bit < 30 else 0 for k in range(ldm.THRESHOLDS)]
+        run.send(prof_write(session_in(bit % 4, 0x3E), 0, values))
+        for number, session in enumerate(owners[0]):
+            record = run.dm(session, "mpls" if (number + bit) % 2 else "eth", -rng.randint(1, 10**6))
+            assert bin_of(record) == (5 if bit == 30 else 0)
+
+    # Every seconds sum from -10 to 11, with nanoseconds that put the delay in range and out of it
+    sweep = [session_in(k, 0x0E0 + k) for k in range(4)]
+    for session in sweep:
+        run.send(cfg_write(session, config_word(0)))
+    reach = 2 * MASK32
+    targets = []
+    for seconds in range(-10, 12):
+        low = seconds * NS - reach
+        high = seconds * NS + reach
+        delays = {-1, 0, 1, ldm.DELAY_MAX, ldm.DELAY_MAX + 1, low, high}
+        if low <= min(-1, high):
+            delays.add(rng.randint(low, min(-1, high)))
+        if max(0, low) <= min(ldm.DELAY_MAX, high):
+            delays.add(rng.randint(max(0, low), min(ldm.DELAY_MAX, high)))
+        if max(ldm.DELAY_MAX + 1, low) <= high:
+            delays.add(rng.randint(max(ldm.DELAY_MAX + 1, low), high))
+        targets += [(seconds, delay) for delay in sorted(delays) if low <= delay <= high]
+
+    # Delays over the range by exactly one bit of 2^30 to 2^34, with seconds sums below the
+    # saturation so that the block's own sum has that bit alone too
+    for bit in range(30, 35):
+        delay = (1 << bit) + rng.randint(0, ldm.DELAY_MAX)
+        targets.append((min(10, delay // NS), delay))
+
+    for seconds, delay in targets:
+        for family, session in itertools.product(("eth", "mpls"), sweep):
+            record = run.send(delay_packet(rng, session, family, seconds, delay))
+            flags = ldm.NEG if delay < 0 else ldm.OVER if delay > ldm.DELAY_MAX else 0
+            assert flags_of(record) & (ldm.NEG | ldm.OVER) == flags, (seconds, delay, hex(record))
+            assert delay_of(record) == min(max(delay, 0), ldm.DELAY_MAX)
+
+    # Clear after reset of the words that the reset run leaves out
+    clear_sweep(run, [session for session in range(2048) if session not in CLEAR_SWEEP_RESET])
     run.end()
     return run
 
