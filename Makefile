@@ -8,6 +8,7 @@ include flow/ldm_slice.mk
 -include flow/ldm_top.mk
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+SLICE_OPENROAD := openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit
 YOSYS := yosys -c
 RUN := flow/common/run.sh
 SLICE_ENV := env CORNERS='$(SLICE_CORNERS)' MACRO_LIBS_SLOW='$(SLICE_MACRO_LIBS_SLOW)' \
@@ -15,11 +16,14 @@ SLICE_ENV := env CORNERS='$(SLICE_CORNERS)' MACRO_LIBS_SLOW='$(SLICE_MACRO_LIBS_
 stamp = printf '%s\n' $(foreach setting,$(1),'$(setting)=$($(setting))') | flow/common/stamp.sh
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help ci model-test vectors-check slice-function top-function slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
+.PHONY: FORCE help ci model-test vectors-check slice-function top-function slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-finish slice-final slice-gds slice-images \
+  slice-signoff slice-check \
   slice-early slice-times clean-slice
 
 help:
 	@echo "make slice-synth | slice-floorplan | slice-scan | slice-pdn | slice-place"
+	@echo "make slice-cts | slice-route | slice-finish | slice-final | slice-gds | slice-images"
+	@echo "make slice-signoff  every sign-off check of the routed slice"
 	@echo "make slice-check    floorplan and scan targets on the placed slice"
 	@echo "make slice-early    sign-off of the placed slice's constraints (signoff --early)"
 	@echo "make slice-times    elapsed time of each slice stage"
@@ -78,11 +82,72 @@ $(SLICE_BUILD)/5_place.sha: $(SLICE_BUILD)/4_pdn.odb $(SLICE_KIT_LIBS) FORCE
 $(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/5_place.sha
 	$(RUN) $(SLICE_BUILD)/logs/5_place.log $(SLICE_ENV) $(OPENROAD) flow/slice/5_place.tcl
 
+$(SLICE_BUILD)/6_cts.sha: $(SLICE_BUILD)/5_place.odb $(SLICE_KIT_LIBS) FORCE
+	@$(call stamp,$(SLICE_CTS_SETTINGS)) $@ $< flow/slice/6_cts.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
+	  flow/common/liberty.tcl flow/common/clock_report.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+
+$(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/6_cts.sha
+	$(RUN) $(SLICE_BUILD)/logs/6_cts.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/6_cts.tcl
+
+$(SLICE_BUILD)/7_route.sha: $(SLICE_BUILD)/6_cts.odb $(SLICE_KIT_LIBS) FORCE
+	@$(call stamp,$(SLICE_ROUTE_SETTINGS)) $@ $< flow/slice/7_route.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
+	  flow/common/liberty.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+
+$(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/7_route.sha
+	$(RUN) $(SLICE_BUILD)/logs/7_route.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/7_route.tcl
+
+$(SLICE_BUILD)/8_finish.sha: $(SLICE_BUILD)/7_route.odb FORCE
+	@$(call stamp,$(SLICE_FINISH_SETTINGS)) $@ $< flow/slice/8_finish.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(SLICE_BUILD)/8_finish.odb: $(SLICE_BUILD)/8_finish.sha
+	$(RUN) $(SLICE_BUILD)/logs/8_finish.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/8_finish.tcl
+
+$(SLICE_BUILD)/8_finish.spef: $(SLICE_BUILD)/8_finish.odb
+
+$(SLICE_BUILD)/9_eco.sha: $(SLICE_BUILD)/8_finish.odb $(SLICE_BUILD)/8_finish.spef $(SLICE_KIT_LIBS) FORCE
+	@$(call stamp,$(SLICE_ECO_SETTINGS)) $@ $< flow/slice/9_eco.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
+	  flow/common/liberty.tcl flow/common/clock_report.tcl flow/common/timing_report.tcl \
+	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_eco.sha
+	$(RUN) $(SLICE_BUILD)/logs/9_eco.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/9_eco.tcl
+
+$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.odb
+
+# KLayout reads a run-time copy of the kit's layer technology, whose LEF paths are made
+# absolute. Relative ones count from the DEF's folder, and a GDS streamed without them loses
+# its vias with only a warning.
+$(SLICE_BUILD)/kit/ldm_slice.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(@D)
+	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(SLICE_MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< >$@
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/kit/ldm_slice.lyt $(SLICE_GDS)
+	$(RUN) $(SLICE_BUILD)/logs/10_stream.log env GDS_ALLOW_EMPTY='$(SLICE_GDS_ALLOW_EMPTY)' \
+	  klayout -zz -rd design_name=ldm_slice -rd in_def=$< -rd in_files='$(SLICE_GDS)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(SLICE_BUILD)/kit/ldm_slice.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+# Pictures of the placed and the routed slice
+$(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.odb flow/top/image.tcl
+	$(RUN) $(SLICE_BUILD)/logs/$*_image.log env IMAGE_DB=$< IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/top/image.tcl
+
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-scan: $(SLICE_BUILD)/3_scan.odb
 slice-pdn: $(SLICE_BUILD)/4_pdn.odb
 slice-place: $(SLICE_BUILD)/5_place.odb
+slice-cts: $(SLICE_BUILD)/6_cts.odb
+slice-route: $(SLICE_BUILD)/7_route.odb
+slice-finish: $(SLICE_BUILD)/8_finish.odb
+slice-final: $(SLICE_BUILD)/final.odb
+slice-gds: $(SLICE_BUILD)/final.gds
+slice-images: $(SLICE_BUILD)/5_place.png $(SLICE_BUILD)/final.png
+
+# Sign-off of the routed slice, every check
+slice-signoff: $(SLICE_BUILD)/final.gds
+	signoff run signoff/ldm_slice.toml -j $(SLICE_THREADS) --out build/signoff/ldm_slice
 
 # Checks of the placed slice
 
@@ -122,5 +187,7 @@ vectors-check:
 	diff -r -q -x '.*' build/vectors tests/cases
 
 # Landing checks: model, function checks of both levels, the slice through placement with
-# its floorplan check and early sign-off, and the top's early sign-off
-ci: model-test slice-function top-function slice-check slice-early top-early
+# its floorplan check and early sign-off, and the top's early sign-off on its netlist
+ci: model-test vectors-check slice-function top-function slice-check slice-early top-early-synth
+
+-include flow/checks.mk

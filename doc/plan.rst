@@ -43,15 +43,16 @@ Cycle  Level  Work
 =====  =====  ====================================================================
 0      top    last beat into the input register, beat 0 already in its hold register
 1      top    framing result, decode, MPLS timestamp widening, slice select,
-              configuration address to the four banks
+              configuration address and enables to the four banks
 2      top    configuration word into the register beside its bank; the request
               waits here for an even slot and a free result entry
 3      top    request on ``req_*`` of the selected slice
-4      slice  c0: state read address to the four state SRAMs (always an even cycle)
-5      slice  c1: state words into registers at the SRAM pins, delay subtractions,
-              profile select
-6      slice  c2: forward select, loss, delay with clamp, bin compare
-7      slice  c3: histogram update, variation, new state and result record
+4      slice  c0: state read address to the four state SRAMs (always an even
+              cycle), exact seconds sum of the four timestamps
+5      slice  c1: state words into registers at the SRAM pins, exact delay,
+              profile select, profile write
+6      slice  c2: forward select, delay clamp and flags, bin compare
+7      slice  c3: loss, variation, histogram update, new state, result record
               into the output register
 8      top    result buses merged into the output register or the FIFO
 9      top    ``res_valid`` at the port; the slice writes the state back (c5, odd)
@@ -103,13 +104,15 @@ A request that changes state reads all four words in c0 and writes all four
 back in c5. Its new state is ready at the end of c3, so the next two requests
 of the same session (two and four cycles later) read words that are stale.
 In c2 the forward select compares the 9-bit local session of its request with
-those of the requests in c4 and c6, which hold their new state in registers,
-and picks for each 128-bit half the SRAM word, the c4 state or the c6 state,
-the nearer one first. Requests that write no state (profile writes, errors,
+those of the requests in c4 and c6, and picks for each 128-bit half the SRAM
+word, the c4 state or the c6 state, the nearer one first. The c4 state has a
+register of its own. The c6 state needs none, because the SRAM's write
+registers load only on a write and still hold the word in the cycle after
+it. Requests that write no state (profile writes, errors,
 disabled sessions) never match. The compare and the three-way mux stay in
-one cycle. The loop through them is short, because the new counters and the
-new delay come from the request, and only the bins and flags depend on the
-old state.
+one cycle, and the loss subtraction waits for c3, which keeps c2 short. The
+loop through them is short, because the new counters and the new delay come
+from the request, and only the bins and flags depend on the old state.
 
 Profile writes reach all four slices in the same cycle and update the
 profile registers at the end of their c1. Requests behind them select their
@@ -178,11 +181,16 @@ Instance        Place       Orientation
 
 The mirroring puts every slice's ports on the spine. The channel between the
 south and north slice of a column is 50 um and holds nothing. The spine holds
-all of the top's logic and SRAMs. Configuration bank i and its output
-register sit beside slice i's port edge. The south band, at the spine's south
-end next to the pins, holds the input registers, decode, issue, result merge,
-FIFO and output register. The merge of slices 2 and 3 sits beside them, so
-only one result bus runs the length of the spine.
+all of the top's logic and SRAMs. The slice's ports fill the whole band
+between its SRAM rows, and two banks of 417 um cannot stand side by side in a
+700 um spine, so each configuration bank stands against its slice beside one
+of that slice's SRAM rows, where there are no ports, with its pins facing the
+port band. Banks 0 and 2 sit against the west slices at the channel, banks 1
+and 3 against the east slices at the south and north ends of the spine. Each
+leaves a routing lane of 280 um beside it. The south band, at the spine's
+south end next to the pins, holds the input registers, decode, issue, result
+merge, FIFO and output register. The merge of slices 2 and 3 sits beside
+them, so only one result bus runs the length of the spine.
 
 The spine's width is a configuration bank (417 um) plus a routing lane of at
 least 280 um. Past banks 0 and 1 the lane carries the request bus and valids

@@ -12,7 +12,7 @@ TOP_BANK_LIB_SLOW := $(SRAM_KIT_DIR)/lib/$(TOP_BANK_MACRO)_slow_1p08V_125C.lib
 TOP_BANK_LIB_FAST := $(SRAM_KIT_DIR)/lib/$(TOP_BANK_MACRO)_fast_1p32V_m55C.lib
 export TOP_BANK_MACRO
 
-# Slice views, written from the placed slice by the rules at the end of this file
+# Slice views, written from the routed slice by the rules at the end of this file
 TOP_SLICE_LEF := $(SLICE_VIEWS)/ldm_slice.lef
 TOP_SLICE_LIB_SLOW := $(SLICE_VIEWS)/ldm_slice_slow.lib
 TOP_SLICE_LIB_FAST := $(SLICE_VIEWS)/ldm_slice_fast.lib
@@ -80,7 +80,7 @@ export TOP_PLACE_DENSITY TOP_CELL_PAD TOP_SETUP_MARGIN TOP_MAX_SLEW
 TOP_PLACE_SETTINGS := TOP_CORNERS TOP_MACRO_LIBS_SLOW TOP_PLACE_DENSITY TOP_CELL_PAD TOP_SETUP_MARGIN \
   TOP_MAX_SLEW TOP_SCAN_CHAINS DONT_USE_CELLS
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-early top-images top-times \
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-early top-early-synth top-images top-times \
   slice-views clean-top
 
 $(TOP_BUILD):
@@ -142,17 +142,22 @@ top-images: $(TOP_BUILD)/2_floorplan.png $(TOP_BUILD)/5_place.png
 top-early: $(TOP_BUILD)/5_place.odb
 	signoff run signoff/ldm_top.toml -j $(THREADS) --early $< --out build/signoff/ldm_top.early
 
+# The same on the synthesized netlist, which needs no slice views
+top-early-synth: $(TOP_BUILD)/1_synth.v
+	signoff run signoff/ldm_top.toml -j $(THREADS) --early $< --out build/signoff/ldm_top.early_synth
+
 top-times:
 	@cat $(TOP_BUILD)/logs/*.time
 
 clean-top:
 	rm -rf $(TOP_BUILD)
 
-# Slice views, from the placed slice. The abstract covers every layer that the slice uses, and
-# each timing model is written in a session of its own corner.
+# Slice views, from the routed slice and its extracted parasitics. The abstract covers every
+# layer that the slice uses, and each timing model is written in a session of its own corner.
 
-SLICE_VIEW_SOURCE := $(SLICE_BUILD)/5_place.odb
-SLICE_VIEW_ENV = env SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) SLICE_VIEW_SDC=$(SLICE_SDC_FUNC) \
+SLICE_VIEW_SOURCE := $(SLICE_BUILD)/final.odb
+SLICE_VIEW_ENV = env SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) SLICE_VIEW_SPEF=$(SLICE_BUILD)/final.spef \
+  SLICE_VIEW_SDC=$(SLICE_SDC_FUNC) \
   MACRO_LIBS_SLOW='$(SLICE_MACRO_LIBS_SLOW)' MACRO_LIBS_FAST='$(SLICE_MACRO_LIBS_FAST)' \
   MACRO_LIBS_TYP='$(foreach macro,$(SLICE_MACROS),$(call macro_lib_typ,$(macro)))'
 

@@ -14,7 +14,8 @@ proc buffer_register_loads {net name} {
   }
 
   set branch [odb::dbNet_create $block $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  # The buffer and its net need different names, since one netlist holds both
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
   foreach iterm $loads {
@@ -29,5 +30,5 @@ proc buffer_register_loads {net name} {
   }
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  puts "[llength $loads] register pins of [$net getName] moved behind $name"
+  puts "[llength $loads] register pins of [$net getName] moved behind ${name}_buffer"
 }

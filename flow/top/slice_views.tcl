@@ -18,14 +18,15 @@ foreach lib $::env(MACRO_LIBS_$upper) {
 }
 
 # write_timing_model counts the ports' driving cell into every arc, and the top adds its own
-# drivers, so the slice's SDC is read with set_driving_cell ignored.
+# drivers, so the slice's SDC is read with set_driving_cell ignored. The slice's tree is built,
+# so its clock is propagated.
+set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(SLICE_VIEW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SLICE_VIEW_SPEF)
 
 write_timing_model -library_name ldm_slice_$view -cell_name ldm_slice $out

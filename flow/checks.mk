@@ -1,0 +1,66 @@
+# The project's own checks beside sign-off, on each level's sign-off output and final layout
+
+SIGNOFF_SLICE_OUT := build/signoff/ldm_slice
+SIGNOFF_TOP_OUT := build/signoff/ldm_top
+TOP_GLOBAL_ROUTE_DB := build/ldm_top/7_global_route.odb
+CHECKS_BUILD := build/checks
+
+OWN_CHECKS := check-reset-x check-scan-shift check-flat-timing check-clock-report check-hold-area \
+  check-utilization check-tm2-spacing check-ir-sum check-congestion
+
+.PHONY: own-checks $(OWN_CHECKS) check-scan-shift-placed
+
+# Every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
+	echo "PASS own-checks"
+
+check-reset-x:
+	python3 scripts/reset_x.py --out $(CHECKS_BUILD)/reset_x
+
+check-scan-shift:
+	python3 scripts/scan_shift.py --slice $(SIGNOFF_SLICE_OUT)/layout/final.v \
+	  --top $(SIGNOFF_TOP_OUT)/layout/final.v --out $(CHECKS_BUILD)/scan_shift
+
+# The same simulation on netlists written from the placed databases, where the chains are
+# already stitched. It builds nothing.
+PLACED_SLICE_DB := build/ldm_slice/5_place.odb
+PLACED_TOP_DB := build/ldm_top/5_place.odb
+
+check-scan-shift-placed:
+	@mkdir -p $(CHECKS_BUILD)/placed
+	env NETLIST_DB=$(PLACED_SLICE_DB) NETLIST_FILE=$(CHECKS_BUILD)/placed/ldm_slice.v \
+	  $(OPENROAD) scripts/write_netlist.tcl
+	env NETLIST_DB=$(PLACED_TOP_DB) NETLIST_FILE=$(CHECKS_BUILD)/placed/ldm_top.v \
+	  $(OPENROAD) scripts/write_netlist.tcl
+	python3 scripts/scan_shift.py --slice $(CHECKS_BUILD)/placed/ldm_slice.v \
+	  --top $(CHECKS_BUILD)/placed/ldm_top.v --out $(CHECKS_BUILD)/scan_shift_placed
+
+check-flat-timing:
+	python3 scripts/flat_timing.py --top $(SIGNOFF_TOP_OUT) --slice $(SIGNOFF_SLICE_OUT) \
+	  --out $(CHECKS_BUILD)/flat_timing
+
+check-clock-report:
+	python3 scripts/clock_report.py --top $(SIGNOFF_TOP_OUT) --slice $(SIGNOFF_SLICE_OUT) \
+	  --out $(CHECKS_BUILD)/clock_report
+
+check-hold-area:
+	python3 scripts/hold_area.py --out $(CHECKS_BUILD)/hold_area
+
+check-utilization:
+	python3 scripts/utilization.py --target $(SLICE_UTILIZATION) --tolerance $(SLICE_UTILIZATION_TOLERANCE) \
+	  --out $(CHECKS_BUILD)/utilization
+
+check-tm2-spacing:
+	$(or $(PYTHON_EXE),python3) scripts/tm2_spacing.py --out $(CHECKS_BUILD)/tm2_spacing
+
+check-ir-sum:
+	python3 scripts/ir_sum.py --top $(SIGNOFF_TOP_OUT)/report.json --slice $(SIGNOFF_SLICE_OUT)/report.json
+
+check-congestion:
+	python3 scripts/congestion_map.py --db $(TOP_GLOBAL_ROUTE_DB) --out $(CHECKS_BUILD)/congestion \
+	  --image $(CHECKS_BUILD)/congestion/ldm_top_congestion.png
