@@ -16,7 +16,7 @@ SLICE_ENV := env CORNERS='$(SLICE_CORNERS)' MACRO_LIBS_SLOW='$(SLICE_MACRO_LIBS_
 stamp = printf '%s\n' $(foreach setting,$(1),'$(setting)=$($(setting))') | flow/common/stamp.sh
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help ci model-test vectors-check slice-function top-function slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-finish slice-final slice-gds slice-images \
+.PHONY: FORCE help ci slice-gate model-test vectors-check slice-function top-function slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-finish slice-final slice-gds slice-images \
   slice-signoff slice-check \
   slice-early slice-times clean-slice
 
@@ -158,6 +158,16 @@ slice-check: $(SLICE_CHECK_DB)
 	  $(OPENROAD) flow/slice/check_floorplan.tcl
 	@grep -E '^(PASS|FAIL)' $(SLICE_BUILD)/logs/check_floorplan.log
 
+# Gate on the placed slice: constraints that match nothing, unconstrained endpoints, illegal
+# macros and unconnected supplies stop the run. OpenSTA only warns on the first two, so any
+# warning in the log fails it.
+slice-gate: $(SLICE_BUILD)/5_place.odb
+	$(RUN) $(SLICE_BUILD)/logs/gate.log $(SLICE_ENV) GATE_DB=$< GATE_SDC=$(SLICE_SDC_FUNC) \
+	  $(OPENROAD) flow/common/check_gate.tcl
+	$(RUN) $(SLICE_BUILD)/logs/gate_shift.log $(SLICE_ENV) GATE_DB=$< GATE_SDC=$(SLICE_SDC_SHIFT) \
+	  $(OPENROAD) flow/common/check_gate.tcl
+	@! grep -E '^\[WARNING STA-|^Warning: ' $(SLICE_BUILD)/logs/gate.log $(SLICE_BUILD)/logs/gate_shift.log
+
 slice-early: $(SLICE_BUILD)/5_place.odb
 	signoff run signoff/ldm_slice.toml -j $(THREADS) --early $< --out build/signoff/ldm_slice.early
 
@@ -188,6 +198,6 @@ vectors-check:
 
 # Landing checks: model, function checks of both levels, the slice through placement with
 # its floorplan check and early sign-off, and the top's early sign-off on its netlist
-ci: model-test vectors-check slice-function top-function slice-check slice-early top-early-synth
+ci: model-test vectors-check slice-function top-function slice-gate slice-check slice-early top-early-synth
 
 -include flow/checks.mk
