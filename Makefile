@@ -31,7 +31,7 @@ help:
 FORCE:
 
 $(SLICE_BUILD):
-	@mkdir -p $@/logs $@/reports
+	@mkdir -p $@/logs $@/reports $@/scratch
 
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, a value in farads
 # that stops repair_design (RSZ-0169). OpenROAD reads a copy with 0.064 pF, the top of that pin's

@@ -50,3 +50,10 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units; the SDC sets 0.064 pF"
+
+# The result record's bits 31 to 27 are 0 by the specification (Result record), so their
+# register outputs are tied low
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[27]", "rsp_data[28]", "rsp_data[29]", "rsp_data[30]", "rsp_data[31]"]
+reason = "bits 31 to 27 of every result record are 0 by the specification"

@@ -71,6 +71,12 @@ report_clock_arrivals $out/reports/6_cts.clock_before_repair.txt clk {slow fast}
 # Timing repair at both corners
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)
+
+# Delay cells in front of the SRAM inputs drive long wires with slow edges. Sign-off's slow
+# corner takes 12% more wire capacitance than our estimate, so slew is repaired with a margin,
+# and hold once more after it.
+repair_design -slew_margin $::env(SLICE_SLEW_MARGIN) -cap_margin $::env(SLICE_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,7 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 0} {
     continue
   }
-  set diode [odb::dbInst_create $block $diode_master "port_diode_[$bterm getName]"]
+  set diode [odb::dbInst_create $block $diode_master "port_diode_[regsub -all {\W} [$bterm getName] _]"]
   [$diode findITerm A] connect $net
   set box [[[lindex $loads 0] getInst] getBBox]
   $diode setLocation [$box xMin] [$box yMin]
@@ -52,19 +52,21 @@ foreach {layer adjustment} $::env(SLICE_ROUTE_ADJUSTMENTS) {
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt -verbose
 
-# Timing with global-route parasitics, and a repair round where anything is missed
+# Timing with global-route parasitics. Hold still reads up to 0.1 ns better here than once
+# extracted. The ECO stage repairs the rest on extracted parasitics, which costs fewer buffers
+# than a wider margin here.
 estimate_parasitics -global_routing
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "global route: setup %.3f ns, hold %.3f ns" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
-if {$setup < 0 || $hold < 0} {
-  global_route -start_incremental
+global_route -start_incremental
+if {$setup < 0} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
-  estimate_parasitics -global_routing
 }
+repair_timing -hold -hold_margin $::env(SLICE_ROUTE_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+estimate_parasitics -global_routing
 
 # Antennas from the global route
 repair_antennas $::env(SLICE_DIODE_CELL) -iterations 5 -ratio_margin $::env(SLICE_ANTENNA_MARGIN)

@@ -92,30 +92,28 @@ if {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || $hold < $::env(SLICE_ECO_HOLD_MAR
     }
   }
 
-  # The wires of every net on a new, resized or moved cell are routed again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
+  global_route -end_incremental
+
+  # Every wire goes, and the slice is routed again from a fresh global route. Keeping the wires
+  # of unchanged nets stopped the router with DRT-1231 on pins whose access points the new
+  # neighbours had taken, and a whole detailed route takes only minutes here.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  puts "eco: $rerouted nets routed again"
+  set_routing_layers -signal $::env(SLICE_MIN_LAYER)-$::env(SLICE_MAX_LAYER)
+  foreach {layer adjustment} $::env(SLICE_ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -end_incremental -congestion_report_file $report.congestion.rpt
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt
 
   repair_antennas $::env(SLICE_DIODE_CELL) -iterations 5 -ratio_margin $::env(SLICE_ANTENNA_MARGIN)
+
   detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(SLICE_ROUTE_ITERATIONS) -verbose 1
   for {set round 1} {$round <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
     repair_antennas $::env(SLICE_DIODE_CELL) -iterations 1 -ratio_margin $::env(SLICE_ANTENNA_MARGIN)
