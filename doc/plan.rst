@@ -20,12 +20,12 @@ margins come from.
 Levels
 ------
 
-=========  =============  ================  =======================================  =============
-Level      Module         Instances         SRAMs                                    Planned cells
-=========  =============  ================  =======================================  =============
-top        ``ldm_top``    1                 4 x RM_IHPSG13_1P_512x32 (configuration)  13,000 own
-partition  ``ldm_slice``  ``u_slice0..3``   4 x RM_IHPSG13_1P_512x64 (state)          16,000
-=========  =============  ================  =======================================  =============
+=========  =============  ================  ==========================================  =============
+Level      Module         Instances         SRAMs                                       Planned cells
+=========  =============  ================  ==========================================  =============
+top        ``ldm_top``    1                 4 x RM_IHPSG13_1P_512x32 (configuration)    13,000 own
+partition  ``ldm_slice``  ``u_slice0..3``   4 x RM_IHPSG13_1P_512x64 (state)            16,000
+=========  =============  ================  ==========================================  =============
 
 The slice is hardened once and placed four times. Its only parameter is
 ``PROFILES``, the number of threshold profiles. It is set by its default in

@@ -5,11 +5,14 @@ One row for each run that decided something. Timing is at the slow corner
 with the 5% derates and 0.25 ns of setup uncertainty. Hold is at the worse
 of the slow and fast corners. Placement rows use an ideal clock.
 
-=============  =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ============  ===============================
-Date           Level      Commit      Stage        Setup WNS   Setup TNS   Hold WNS    Overflow  DRC    Cell area     Record
-=============  =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ============  ===============================
-2026-12-25     slice      8386a03     placement    +0.227 to   0           --          --        --     --            2026-12-25-profiles
-                                                   +0.406 ns
-2026-12-25     top        e545628     placement    -0.059 ns   -0.100 ns   -0.258 ns   --        --     266,858 um2   2026-12-25-placement
-2026-12-25     slice      1dc1c0d     placement    +0.248 ns   0           -0.600 ns   --        --     322,352 um2   2026-12-25-placement
-=============  =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ============  ===============================
+=============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================
+Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hold WNS    Overflow  DRC    Cell area     Record
+=============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================
+2026-12-25     slice      8386a03     placement      +0.227 to   0           --          --        --     --            2026-12-25-profiles
+                                                     +0.406 ns
+2026-12-25     top        e545628     placement      -0.059 ns   -0.100 ns   -0.258 ns   --        --     266,858 um2   2026-12-25-placement
+2026-12-25     slice      1dc1c0d     placement      +0.248 ns   0           -0.600 ns   --        --     322,352 um2   2026-12-25-placement
+2026-12-25     slice      ec7374c     clock tree     +0.016 ns   0           +0.046 ns   --        --     364,713 um2   2026-12-25-slice-backend
+2026-12-25     slice      ec7374c     global route   -0.313 ns   --          +0.023 ns   0         --     --            2026-12-25-slice-backend
+2026-12-25     slice      ec7374c     sign-off       +0.463 ns   0           +0.017 ns   0         0      368,956 um2   2026-12-25-slice-backend
+=============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================
