@@ -16,7 +16,7 @@ SLICE_ENV := env CORNERS='$(SLICE_CORNERS)' MACRO_LIBS_SLOW='$(SLICE_MACRO_LIBS_
 stamp = printf '%s\n' $(foreach setting,$(1),'$(setting)=$($(setting))') | flow/common/stamp.sh
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help ci slice-gate model-test vectors-check slice-function top-function slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-finish slice-final slice-gds slice-images \
+.PHONY: FORCE help ci signoff slice-gate model-test vectors-check slice-function top-function slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-finish slice-final slice-gds slice-images \
   slice-signoff slice-check \
   slice-early slice-times clean-slice
 
@@ -199,5 +199,12 @@ vectors-check:
 # Landing checks: model, function checks of both levels, the slice through placement with
 # its floorplan check and early sign-off, and the top's early sign-off on its netlist
 ci: model-test vectors-check slice-function top-function slice-gate slice-check slice-early top-early-synth
+
+# Every level from its sources to GDS and through sign-off, the slice first, then the project's
+# own checks. It takes hours, and runs outside CI.
+signoff: slice-signoff
+	$(MAKE) slice-views
+	$(MAKE) top-signoff
+	$(MAKE) own-checks
 
 -include flow/checks.mk
