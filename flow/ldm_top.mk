@@ -46,13 +46,15 @@ TOP_MACRO_HALO := 10
 TOP_BANK_CLEARANCE := 10
 TOP_BANK_INSET := 2.88
 TOP_MIN_LANE := 280
+TOP_PIN_STRIP := 60
+TOP_BANK_GAP := 100
 TOP_MIN_LAYER := Metal2
 TOP_MAX_LAYER := TopMetal1
 TOP_CHANNEL_BLOCKED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 export TOP_SPINE_WIDTH TOP_CHANNEL TOP_EDGE TOP_MACRO_HALO TOP_BANK_CLEARANCE TOP_BANK_INSET
-export TOP_MIN_LANE TOP_MIN_LAYER TOP_MAX_LAYER TOP_CHANNEL_BLOCKED_LAYERS
+export TOP_MIN_LANE TOP_PIN_STRIP TOP_BANK_GAP TOP_MIN_LAYER TOP_MAX_LAYER TOP_CHANNEL_BLOCKED_LAYERS
 TOP_FLOORPLAN_SETTINGS := TECH_LEF STDCELL_LEF TOP_MACRO_LEFS TOP_SPINE_WIDTH TOP_CHANNEL TOP_EDGE \
-  TOP_MACRO_HALO TOP_BANK_CLEARANCE TOP_BANK_INSET TOP_MIN_LANE TOP_MIN_LAYER TOP_MAX_LAYER \
+  TOP_MACRO_HALO TOP_BANK_CLEARANCE TOP_BANK_INSET TOP_MIN_LANE TOP_PIN_STRIP TOP_BANK_GAP TOP_MIN_LAYER TOP_MAX_LAYER \
   TOP_CHANNEL_BLOCKED_LAYERS
 
 # Scan: eight chains, each through a share of the top's flops and then one slice chain
@@ -80,7 +82,68 @@ export TOP_PLACE_DENSITY TOP_CELL_PAD TOP_SETUP_MARGIN TOP_MAX_SLEW
 TOP_PLACE_SETTINGS := TOP_CORNERS TOP_MACRO_LIBS_SLOW TOP_PLACE_DENSITY TOP_CELL_PAD TOP_SETUP_MARGIN \
   TOP_MAX_SLEW TOP_SCAN_CHAINS DONT_USE_CELLS
 
+# Back end from the clock tree on: both corners, on this many threads
+TOP_THREADS := 6
+TOP_BACK_CORNERS := slow fast
+TOP_BACK_ENV := env CORNERS='$(TOP_BACK_CORNERS)' MACRO_LIBS_SLOW='$(TOP_MACRO_LIBS_SLOW)' \
+  MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)'
+TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+# Clock tree: buffers on the trunk from the pin to the die's center, on each branch to the slices'
+# latitude and on each arm to a tap, then trees under the register groups within the kit's
+# fanout limit of 8, with delay cells ahead of them
+TOP_CLOCK_BUFFER := sg13g2_buf_16
+TOP_CLOCK_ROOT_BUFFERS := 9
+TOP_CLOCK_BRANCH_BUFFERS := 3
+TOP_CLOCK_ARM_BUFFERS := 2
+TOP_CLOCK_SOUTH_GROUPS := 4
+TOP_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_buf_4
+TOP_CTS_CLUSTER_SIZE := 8
+TOP_CTS_CLUSTER_DIAMETER := 150
+TOP_CTS_BUFFER_DISTANCE := 300
+TOP_HOLD_MARGIN := 0.05
+TOP_SLEW_MARGIN := 20
+TOP_SLICE_INSERTION := $(TOP_BUILD)/slice_insertion.txt
+export TOP_CLOCK_BUFFER TOP_CLOCK_ROOT_BUFFERS TOP_CLOCK_BRANCH_BUFFERS TOP_CLOCK_ARM_BUFFERS TOP_CLOCK_SOUTH_GROUPS \
+  TOP_CLOCK_DELAY_CELLS TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_BUFFER_DISTANCE \
+  TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_SLICE_INSERTION
+TOP_CTS_SETTINGS := TOP_BACK_CORNERS TOP_MACRO_LIBS_SLOW TOP_MACRO_LIBS_FAST TOP_CLOCK_BUFFER \
+  TOP_CLOCK_ROOT_BUFFERS TOP_CLOCK_BRANCH_BUFFERS TOP_CLOCK_ARM_BUFFERS TOP_CLOCK_SOUTH_GROUPS TOP_CLOCK_DELAY_CELLS \
+  TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_BUFFER_DISTANCE TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
+  TOP_SLEW_MARGIN DONT_USE_CELLS
+
+# Routing: Metal2 to TopMetal1 for signals. The global router holds back this share of each
+# layer, most on Metal2, where the cells' pins crowd it.
+TOP_ROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
+TOP_DIODE_CELL := sg13g2_antennanp
+TOP_ANTENNA_MARGIN := 20
+TOP_ROUTE_ITERATIONS := 64
+TOP_CONGESTION_ITERATIONS := 100
+export TOP_ROUTE_ADJUSTMENTS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS TOP_CONGESTION_ITERATIONS
+TOP_ROUTE_SETTINGS := TOP_BACK_CORNERS TOP_MIN_LAYER TOP_MAX_LAYER TOP_ROUTE_ADJUSTMENTS TOP_DIODE_CELL \
+  TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS TOP_CONGESTION_ITERATIONS TOP_HOLD_MARGIN DONT_USE_CELLS
+
+# Finish: plain filler cells, no decap
+TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export TOP_FILL_CELLS
+TOP_FINISH_SETTINGS := TOP_FILL_CELLS
+
+# ECO: the last repair reaches for these margins over the flow's own extraction
+TOP_ECO_SETUP_MARGIN := 0.05
+TOP_ECO_HOLD_MARGIN := 0.04
+TOP_ANTENNA_BUFFER := sg13g2_buf_8
+export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ANTENNA_BUFFER
+TOP_ECO_SETTINGS := TOP_BACK_CORNERS TOP_MIN_LAYER TOP_MAX_LAYER TOP_ROUTE_ADJUSTMENTS TOP_ECO_SETUP_MARGIN \
+  TOP_ECO_HOLD_MARGIN TOP_SLEW_MARGIN TOP_FILL_CELLS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS \
+  TOP_ANTENNA_BUFFER DONT_USE_CELLS
+
+# Layout: the kit's cells, the routed slice and the configuration SRAM. The SRAM layouts have
+# empty placeholder cells.
+TOP_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SLICE_BUILD)/final.gds $(SRAM_KIT_DIR)/gds/$(TOP_BANK_MACRO).gds
+TOP_GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-early top-early-synth top-images top-times \
+  top-cts top-route top-finish top-final top-gds top-signoff \
   slice-views clean-top
 
 $(TOP_BUILD):
@@ -128,6 +191,82 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-scan: $(TOP_BUILD)/3_scan.odb
 top-pdn: $(TOP_BUILD)/4_pdn.odb
 top-place: $(TOP_BUILD)/5_place.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
+
+# Mean clock arrival behind a slice's clock pin, from the routed slice, one corner a session
+$(TOP_SLICE_INSERTION): $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef $(SLICE_SDC_FUNC) \
+  flow/top/slice_insertion.tcl | $(TOP_BUILD)
+	rm -f $@.slow $@.fast
+	$(RUN) $(TOP_BUILD)/logs/slice_insertion.log env INSERTION_CORNER=slow INSERTION_FILE=$@.slow \
+	  INSERTION_STDCELL_LIB=$(STDCELL_LIB_SLOW) INSERTION_MACRO_LIBS='$(SLICE_MACRO_LIBS_SLOW)' \
+	  INSERTION_NETLIST=$(SLICE_BUILD)/final.v INSERTION_SPEF=$(SLICE_BUILD)/final.spef \
+	  INSERTION_SDC=$(SLICE_SDC_FUNC) INSERTION_DRIVER=$(TOP_CLOCK_BUFFER) \
+	  sta -no_init -no_splash -exit flow/top/slice_insertion.tcl
+	$(RUN) $(TOP_BUILD)/logs/slice_insertion_fast.log env INSERTION_CORNER=fast INSERTION_FILE=$@.fast \
+	  INSERTION_STDCELL_LIB=$(STDCELL_LIB_FAST) INSERTION_MACRO_LIBS='$(SLICE_MACRO_LIBS_FAST)' \
+	  INSERTION_NETLIST=$(SLICE_BUILD)/final.v INSERTION_SPEF=$(SLICE_BUILD)/final.spef \
+	  INSERTION_SDC=$(SLICE_SDC_FUNC) INSERTION_DRIVER=$(TOP_CLOCK_BUFFER) \
+	  sta -no_init -no_splash -exit flow/top/slice_insertion.tcl
+	cat $@.slow $@.fast >$@
+	rm -f $@.slow $@.fast
+
+$(TOP_BUILD)/6_cts.sha: $(TOP_BUILD)/5_place.odb $(TOP_SLICE_INSERTION) $(TOP_MACRO_LIBS_SLOW) \
+  $(TOP_MACRO_LIBS_FAST) FORCE
+	@$(call stamp,$(TOP_CTS_SETTINGS)) $@ $< $(TOP_SLICE_INSERTION) $(TOP_MACRO_LIBS_SLOW) \
+	  $(TOP_MACRO_LIBS_FAST) $(TOP_SDC_FUNC) flow/top/6_cts.tcl flow/common/liberty.tcl \
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.sha
+	$(RUN) $(TOP_BUILD)/logs/6_cts.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/6_cts.tcl
+
+$(TOP_BUILD)/7_route.sha: $(TOP_BUILD)/6_cts.odb $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS_FAST) FORCE
+	@$(call stamp,$(TOP_ROUTE_SETTINGS)) $@ $< $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS_FAST) $(TOP_SDC_FUNC) \
+	  flow/top/7_route.tcl flow/common/liberty.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.sha
+	$(RUN) $(TOP_BUILD)/logs/7_route.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/7_route.tcl
+
+$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/7_route.odb
+
+$(TOP_BUILD)/8_finish.sha: $(TOP_BUILD)/7_route.odb FORCE
+	@$(call stamp,$(TOP_FINISH_SETTINGS)) $@ $< flow/top/8_finish.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(TOP_BUILD)/8_finish.odb: $(TOP_BUILD)/8_finish.sha
+	$(RUN) $(TOP_BUILD)/logs/8_finish.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/8_finish.tcl
+
+$(TOP_BUILD)/8_finish.spef: $(TOP_BUILD)/8_finish.odb
+
+$(TOP_BUILD)/9_eco.sha: $(TOP_BUILD)/8_finish.odb $(TOP_BUILD)/8_finish.spef $(TOP_MACRO_LIBS_SLOW) \
+  $(TOP_MACRO_LIBS_FAST) FORCE
+	@$(call stamp,$(TOP_ECO_SETTINGS)) $@ $< $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS_FAST) $(TOP_SDC_FUNC) \
+	  flow/top/9_eco.tcl flow/common/liberty.tcl flow/common/clock_report.tcl flow/common/timing_report.tcl \
+	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.sha
+	$(RUN) $(TOP_BUILD)/logs/9_eco.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/9_eco.tcl
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+
+# KLayout reads a run-time copy of the kit's layer technology with absolute LEF paths, since
+# relative ones count from the DEF's folder and a GDS streamed without them loses its vias
+$(TOP_BUILD)/kit/ldm_top.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(TOP_SLICE_LEF)
+	@mkdir -p $(@D)
+	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(abspath $(TOP_MACRO_LEFS)),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< >$@
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/kit/ldm_top.lyt $(TOP_GDS) flow/top/stream.py
+	$(RUN) $(TOP_BUILD)/logs/10_stream.log $(or $(PYTHON_EXE),python3) flow/top/stream.py --def $< \
+	  --tech $(TOP_BUILD)/kit/ldm_top.lyt --design ldm_top --out $@ \
+	  --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' $(TOP_GDS)
+
+top-route: $(TOP_BUILD)/7_route.odb
+top-finish: $(TOP_BUILD)/8_finish.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+
+# Sign-off of the routed top, every check. The slices' own run must have passed first.
+top-signoff: $(TOP_BUILD)/final.gds
+	signoff run signoff/ldm_top.toml -j $(TOP_THREADS) --out build/signoff/ldm_top
 
 # Pictures of the floorplan and the placed top
 
@@ -135,7 +274,7 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/top/image.tcl
 	$(RUN) $(TOP_BUILD)/logs/$*_image.log env IMAGE_DB=$< IMAGE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/top/image.tcl
 
-top-images: $(TOP_BUILD)/2_floorplan.png $(TOP_BUILD)/5_place.png
+top-images: $(TOP_BUILD)/2_floorplan.png $(TOP_BUILD)/5_place.png $(TOP_BUILD)/final.png
 
 # Early sign-off of the placed top's constraints
 

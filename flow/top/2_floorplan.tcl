@@ -71,7 +71,10 @@ foreach row [$block getRows] {
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1's minimum width and spacing are both 1.64 um, so its tracks stand 3.28 um apart. At
+# the technology's 2.28 um pitch, wires on neighbouring tracks break spacing and the detailed
+# router stalled on them.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
@@ -184,6 +187,35 @@ foreach inst [concat [dict values $slices] [dict values $banks]] {
 # Keep-outs. Rows stop a halo short of every bank. The channels between the south and north
 # slices hold no cells and no top-level wires.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# A bank at the die's south end stands over the result pins, and the result bus runs west under
+# it in the strip between the pins and the bank. That strip holds no cells, since cells there
+# took the Metal2 and Metal3 tracks that the bus needs and global routing overflowed at the bank's
+# south-west corner.
+dict for {index inst} $banks {
+  set box [$inst getBBox]
+  if {[microns [$box yMin]] - $core_y0 < $::env(TOP_PIN_STRIP)} {
+    odb::dbBlockage_create $block [expr {[$box xMin] - round($halo * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+      [expr {[$box xMax] + round($halo * $dbu)}] [$box yMin]
+    puts "bank $index: no cells between the pins and the bank"
+  }
+}
+
+# Rows between two banks that stand one above the other hold no cells either. Repair buffers on
+# the lane's wires collected there, and pulled those wires across the banks, over which only
+# Metal5 runs east to west.
+set bank_boxes [lmap inst [dict values $banks] {$inst getBBox}]
+foreach lower $bank_boxes {
+  foreach upper $bank_boxes {
+    set gap [microns [expr {[$upper yMin] - [$lower yMax]}]]
+    if {$gap <= 0 || $gap > $::env(TOP_BANK_GAP) || [$upper xMin] >= [$lower xMax] || [$lower xMin] >= [$upper xMax]} {
+      continue
+    }
+    odb::dbBlockage_create $block [expr {min([$lower xMin], [$upper xMin]) - round($halo * $dbu)}] [$lower yMax] \
+      [expr {max([$lower xMax], [$upper xMax]) + round($halo * $dbu)}] [$upper yMin]
+    puts [format "no cells in the %.1f um between two banks" $gap]
+  }
+}
 
 set channel_y0 [expr {$edge_y + $slice_height}]
 set channel_y1 [expr {$channel_y0 + $channel}]

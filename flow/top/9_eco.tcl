@@ -1,0 +1,186 @@
+# ldm_top ECO on the routed and filled top: timing from extracted parasitics, a repair of the
+# last setup, hold and antenna misses where there are any, and the final database, DEF, netlist
+# and parasitics
+source flow/common/liberty.tcl
+source flow/common/clock_report.tcl
+source flow/common/timing_report.tcl
+
+set out $::env(TOP_BUILD)
+read_db $out/8_finish.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set report $out/reports/9_eco
+
+proc annotate {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc worst {side} {
+  set slack 1e9
+  foreach corner $::env(CORNERS) {
+    set slack [expr {min($slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]])}]
+  }
+  return $slack
+}
+
+# Gate pins that still break an antenna rule after the router's diode rounds. A diode that the
+# router joins only above the long layer protects nothing there.
+proc antenna_pins {file} {
+  set pins {}
+  set count [check_antennas -report_file $file]
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set current $pin
+    } elseif {[string match *VIOLATED* $line] && $current ni $pins} {
+      lappend pins $current
+    }
+  }
+  close $stream
+  puts "antenna violations: $count nets, [llength $pins] pins"
+  return $pins
+}
+
+annotate $out/8_finish.spef
+set setup [worst max]
+set hold [worst min]
+set antennas [antenna_pins $report.antennas_before.txt]
+puts [format "extracted: setup %.3f ns, hold %.3f ns" $setup $hold]
+
+# The repair runs on a timing miss, within the margins that sign-off's own extraction eats, or
+# on an antenna miss
+if {$setup < $::env(TOP_ECO_SETUP_MARGIN) || $hold < $::env(TOP_ECO_HOLD_MARGIN) || [llength $antennas] > 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+
+  # Each gate pin left over gets a buffer beside it whose larger input gate takes the long wire
+  set index 0
+  foreach name $antennas {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell $::env(TOP_ANTENNA_BUFFER) -load_pins $pin \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+    incr index
+  }
+
+  # Only new and changed cells move in legalization
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # The wires of every net on a new, resized or moved cell are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report.congestion.rpt
+
+  repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+  for {set round 1} {$round <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
+    repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+  }
+  set stream [open $report.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  set antennas [check_antennas -report_file $report.antennas.txt]
+  if {![design_is_routed] || $violations > 0 || $antennas > 0} {
+    file mkdir $out/scratch
+    write_db $out/scratch/9_eco.failed.odb
+    error "ECO routing is not clean: $violations violations, $antennas antenna violations"
+  }
+
+  filler_placement $::env(TOP_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    error "supply net $net is not connected: $message"
+  }
+}
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# Extraction rewrites the router's patches, so it follows the writes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/final.spef
+annotate $out/final.spef
+
+# Reports with extracted parasitics
+report_clock_arrivals $report.clock.txt clk $::env(CORNERS)
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $report.setup.txt
+report_checks -path_delay min -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $report.hold.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $report.hold_fast.txt
+report_worst_paths $report.worst.txt 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.txt
+
+set summary [open $report.summary.txt w]
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  foreach {side check} {max setup min hold} {
+    puts $summary [format "%-24s %.3f" ${check}_wns_${corner}_ns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+    puts $summary [format "%-24s %.3f" ${check}_tns_${corner}_ns \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+}
+lassign [hold_buffer_area $block] hold_cells hold_area cell_area sram_hold_area
+puts $summary [format "%-24s %.0f" standard_cell_area_um2 $cell_area]
+puts $summary [format "%-24s %d" hold_buffers $hold_cells]
+puts $summary [format "%-24s %.0f" hold_buffer_area_um2 $hold_area]
+puts $summary [format "%-24s %.2f" hold_buffer_area_pct [expr {100.0 * $hold_area / $cell_area}]]
+puts $summary [format "%-24s %.2f" sram_hold_buffer_area_pct [expr {100.0 * $sram_hold_area / $cell_area}]]
+close $summary
+puts [exec cat $report.summary.txt $report.clock.txt $report.worst.txt]
