@@ -104,6 +104,10 @@ a four-state Icarus simulation in which no control output is unknown after
 reset (R14), a scan shift through every chain of the final netlists, flat
 timing and the clock report across both levels (R5, R8), hold-buffer area
 (R9), slice utilization, TopMetal2 spacing, the summed IR drop and the top's
-congestion map (R6). Each was seen to fail on a bad input. Only the
-four-state simulation can run before the final layouts exist, and it passes
-on the RTL.
+congestion map (R6). Each was seen to fail on a bad input. So far the
+four-state simulation passes on the RTL (``desc_ready`` rises 516 cycles
+after release, nothing unknown from three start states), the scan shift
+passes through the two slice chains of 1,633 flops and the eight top chains
+of 1,919 to 1,922 flops on netlists written from the placed databases, slice
+utilization passes at 53.1%, and the top's congestion map shows no overflow
+on its global route. The others need the top's final layout.

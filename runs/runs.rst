@@ -15,4 +15,8 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
 2026-12-25     slice      ec7374c     clock tree     +0.016 ns   0           +0.046 ns   --        --     364,713 um2   2026-12-25-slice-backend
 2026-12-25     slice      ec7374c     global route   -0.313 ns   --          +0.023 ns   0         --     --            2026-12-25-slice-backend
 2026-12-25     slice      ec7374c     sign-off       +0.463 ns   0           +0.017 ns   0         0      368,956 um2   2026-12-25-slice-backend
+2026-12-25     top        129a7f5     placement      -0.002 ns   -0.002 ns   -0.285 ns   --        --     266,661 um2   2026-12-25-top-backend
+2026-12-25     top        129a7f5     clock tree     +0.112 ns   0           +0.043 ns   --        --     290,208 um2   2026-12-25-top-backend
+2026-12-25     top        129a7f5     global route   -0.419 ns   --          -0.128 ns   0         --     --            2026-12-25-top-backend
+2026-12-25     top        129a7f5     detail route   --          --          --          0         0      --            2026-12-25-top-backend
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================
