@@ -74,7 +74,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,mutants` for both levels, the slice through placement with its floorplan check and `signoff run --early`, and the top's `--early` run on its synthesized netlist (about 6 minutes on 4 threads) |
+| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, and the top's `--early` run on its synthesized netlist (about 8 minutes on 4 threads) |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top |
