@@ -179,7 +179,7 @@ clean-slice:
 
 # Function checks of each level: specification lock, design description, bench, coverage
 # and mutants
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 slice-function:
 	signoff run signoff/ldm_slice.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ldm_slice.function
