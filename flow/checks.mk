@@ -64,3 +64,36 @@ check-ir-sum:
 check-congestion:
 	python3 scripts/congestion_map.py --db $(TOP_GLOBAL_ROUTE_DB) --out $(CHECKS_BUILD)/congestion \
 	  --image $(CHECKS_BUILD)/congestion/ldm_top_congestion.png
+
+# Strict antenna deck on each level's GDS. The abstract of the hardened slice carries no antenna
+# values, so nets across its edge are judged only here, in the top's GDS.
+ANTENNA_PYTHON := $(or $(PYTHON_EXE),python3)
+ANTENNA_BAD := $(CHECKS_BUILD)/antenna_strict_bad
+OWN_CHECKS += check-antenna-strict
+
+.PHONY: check-antenna-strict check-antenna-strict-slice check-antenna-strict-bad
+
+check-antenna-strict:
+	$(ANTENNA_PYTHON) scripts/antenna_strict.py --gds build/ldm_top/final.gds --top ldm_top \
+	  --out $(CHECKS_BUILD)/antenna_strict_top
+
+check-antenna-strict-slice:
+	$(ANTENNA_PYTHON) scripts/antenna_strict.py --gds build/ldm_slice/final.gds --top ldm_slice \
+	  --out $(CHECKS_BUILD)/antenna_strict_slice
+
+# The long wire must be flagged, with and without a diode that only Metal3 joins, and the short
+# one must pass. Exit status 1 means markers were found; 2 means the check could not run.
+check-antenna-strict-bad:
+	$(ANTENNA_PYTHON) scripts/antenna_strict_bad.py --out $(ANTENNA_BAD)
+	$(ANTENNA_PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_BAD)/antenna_short.gds --top antenna_short \
+	  --out $(ANTENNA_BAD)/short
+	@for layout in antenna_long antenna_upper_diode; do \
+	  status=0; \
+	  $(ANTENNA_PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_BAD)/$$layout.gds --top $$layout \
+	    --out $(ANTENNA_BAD)/$$layout || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "Ant.b_Metal2: 1 markers" $(ANTENNA_BAD)/$$layout/summary.txt; then \
+	    echo "FAIL check-antenna-strict-bad: $$layout gave exit status $$status, not one Ant.b_Metal2 marker"; \
+	    exit 1; \
+	  fi; \
+	done
+	@echo "PASS check-antenna-strict-bad: both long wires flagged, the short one clean"
