@@ -92,8 +92,10 @@ if {$setup < 0 || $hold < 0} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Antennas from the global route
-repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+# Antennas from the global route, with diodes only. Jumpers (layer hops written into the guides)
+# did not survive the detailed router: with them the global route reported 0 misses and the
+# routed top then had 260 nets over the ratio, 208 of them on repair buffers' long inputs.
+repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN) -diode_only
 check_placement -verbose
 
 write_guides $out/7_route.guide
