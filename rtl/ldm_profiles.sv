@@ -23,7 +23,8 @@ module ldm_profiles #(
       logic profile_clk;
       logic [PROFILE_BITS-1:0] stored;
 
-      assign load = write_valid && write_index == 4'(p);
+      // Open during reset, so that the reset reaches the register without an edge of rst_n
+      assign load = (write_valid && write_index == 4'(p)) || !rst_n;
 
       ldm_clock_gate u_gate (
         .clk(clk),

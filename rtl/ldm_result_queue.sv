@@ -28,6 +28,7 @@ module ldm_result_queue (
   localparam int DEPTH = 8;
 
   logic         record_valid;
+  logic [127:0] merged_data;
   logic [127:0] record_data;
 
   logic [127:0] entries [DEPTH];
@@ -38,9 +39,11 @@ module ldm_result_queue (
   logic         push;
   logic         pop;
 
-  // Merge
+  // Merge. Bits 31 to 27 of a record are always zero, so we take them as constants rather than
+  // from the slices, whose tied outputs carry no timing.
   assign record_valid = slice0_valid || slice1_valid || north_valid;
-  assign record_data = slice0_data | slice1_data | north_data;
+  assign merged_data = slice0_data | slice1_data | north_data;
+  assign record_data = {merged_data[127:32], 5'd0, merged_data[26:0]};
 
   assign fifo_empty = fifo_count == 4'd0;
   assign output_free = !res_valid || res_ready;

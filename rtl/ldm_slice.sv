@@ -396,7 +396,10 @@ module ldm_slice #(
     end
   end
 
-  assign response_load = valid_c3 || rsp_valid;
+  // The gates of registers with an asynchronous reset stay open while reset is asserted. The
+  // reset then also reaches them where its falling edge is missed, as in a two-state simulation
+  // that starts with rst_n already low.
+  assign response_load = valid_c3 || rsp_valid || !rst_n;
 
   ldm_clock_gate u_response_gate (
     .clk(clk),

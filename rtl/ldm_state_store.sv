@@ -28,6 +28,7 @@ module ldm_state_store (
   logic [8:0] memory_address;
   logic [255:0] memory_data;
   logic write_clk;
+  logic write_load;
   logic capture_clk;
 
   // Clear pass
@@ -59,9 +60,12 @@ module ldm_state_store (
     end
   end
 
+  // Open during reset, so that the reset reaches the data register without an edge of rst_n
+  assign write_load = write_request || !rst_n;
+
   ldm_clock_gate u_write_gate (
     .clk(clk),
-    .enable(write_request),
+    .enable(write_load),
     .test_enable(test_enable),
     .gated_clk(write_clk)
   );

@@ -104,7 +104,7 @@ write_db $out/7_global_route.odb
 # Detailed routing, then antenna repair on the real wires
 detailed_route -output_drc $report.drc.rpt \
   -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
+for {set round 1} {$round <= 5 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
   repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
   detailed_route -output_drc $report.drc.rpt \
     -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
@@ -120,7 +120,7 @@ if {![design_is_routed] || $violations > 0} {
   error "routing is not clean: $violations violations"
 }
 
-# Antenna misses that three rounds of diodes leave go to the ECO stage
+# Antenna misses that five rounds of diodes leave go to the ECO stage
 puts "antenna violations: [check_antennas -report_file $report.antennas.txt]"
 
 write_db $out/7_route.odb

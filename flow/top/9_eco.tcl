@@ -57,88 +57,101 @@ set hold [worst min]
 set antennas [antenna_pins $report.antennas_before.txt]
 puts [format "extracted: setup %.3f ns, hold %.3f ns" $setup $hold]
 
-# The repair runs on a timing miss, within the margins that sign-off's own extraction eats, or
-# on an antenna miss
-if {$setup < $::env(TOP_ECO_SETUP_MARGIN) || $hold < $::env(TOP_ECO_HOLD_MARGIN) || [llength $antennas] > 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-
-  # Each gate pin left over gets a buffer beside it whose larger input gate takes the long wire
-  set index 0
-  foreach name $antennas {
-    set pin [get_pins $name]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set box [$inst getBBox]
-    insert_buffer -buffer_cell $::env(TOP_ANTENNA_BUFFER) -load_pins $pin \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name antenna_buffer_$index -net_name antenna_net_$index
-    incr index
-  }
-
-  # Only new and changed cells move in legalization
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # The wires of every net on a new, resized or moved cell are routed again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  puts "eco: [dict size $touched] nets routed again"
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $report.congestion.rpt
-
-  repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
-  for {set round 1} {$round <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
-    repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-    detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
-  }
-  set stream [open $report.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-  set antennas [check_antennas -report_file $report.antennas.txt]
-  if {![design_is_routed] || $violations > 0 || $antennas > 0} {
-    file mkdir $out/scratch
-    write_db $out/scratch/9_eco.failed.odb
-    error "ECO routing is not clean: $violations violations, $antennas antenna violations"
-  }
-
-  filler_placement $::env(TOP_FILL_CELLS)
-  global_connect
-  check_placement -verbose
+# The repair always runs. Timing is repaired within the margins that sign-off's own extraction
+# eats, and capacitance with a margin too, since sign-off's slow corner takes the wire
+# capacitance 12% higher than our extraction and the diodes add load. Antenna misses that the
+# router's diode rounds left get a buffer.
+puts "capacitance violations: [sta::max_capacitance_violation_count]"
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Port nets keep their wires. A hold buffer put on one left its pin unreachable for the
+# incremental router (DRT-0206 on desc_data[90] and [165]), so repair works behind the port buffers.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    lappend port_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
+
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $::env(TOP_ECO_CAP_MARGIN) -slew_margin $::env(TOP_ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+
+# Each gate pin left over gets a buffer beside it whose larger input gate takes the long wire
+set index 0
+foreach name $antennas {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell $::env(TOP_ANTENNA_BUFFER) -load_pins $pin \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+  incr index
+}
+
+# Only new and changed cells move in legalization
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of every net on a new, resized or moved cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
+
+repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
+  repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+}
+set stream [open $report.drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+set antennas [check_antennas -report_file $report.antennas.txt]
+if {![design_is_routed] || $violations > 0 || $antennas > 0} {
+  file mkdir $out/scratch
+  write_db $out/scratch/9_eco.failed.odb
+  error "ECO routing is not clean: $violations violations, $antennas antenna violations"
+}
+
+filler_placement $::env(TOP_FILL_CELLS)
+global_connect
+check_placement -verbose
 
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
@@ -155,6 +168,24 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef
 annotate $out/final.spef
+
+# Nets that extraction finds only partly routed. An ECO route once left a slice input off its
+# net while the router reported no violation, so the stage fails on any.
+set partial {}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set listing 1
+  } elseif {[regexp {^Found} $line]} {
+    set listing 0
+  } elseif {$listing && [regexp {^ (\S+)$} $line -> driver]} {
+    lappend partial $driver
+  }
+}
+if {[llength $partial] > 0} {
+  error "nets partly routed, by driver: $partial"
+}
 
 # Reports with extracted parasitics
 report_clock_arrivals $report.clock.txt clk $::env(CORNERS)
