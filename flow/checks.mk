@@ -6,7 +6,7 @@ TOP_GLOBAL_ROUTE_DB := build/ldm_top/7_global_route.odb
 CHECKS_BUILD := build/checks
 
 OWN_CHECKS := check-reset-x check-scan-shift check-flat-timing check-clock-report check-hold-area \
-  check-utilization check-tm2-spacing check-ir-sum check-congestion
+  check-utilization check-tm2-spacing check-ir-sum check-congestion check-bench-figures
 
 .PHONY: own-checks $(OWN_CHECKS) check-scan-shift-placed
 
@@ -60,6 +60,9 @@ check-tm2-spacing:
 
 check-ir-sum:
 	python3 scripts/ir_sum.py --top $(SIGNOFF_TOP_OUT)/report.json --slice $(SIGNOFF_SLICE_OUT)/report.json
+
+check-bench-figures:
+	python3 scripts/bench_figures.py --report $(SIGNOFF_TOP_OUT)/report.json
 
 check-congestion:
 	python3 scripts/congestion_map.py --db $(TOP_GLOBAL_ROUTE_DB) --out $(CHECKS_BUILD)/congestion \
