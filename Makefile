@@ -102,7 +102,9 @@ $(SLICE_BUILD)/8_finish.sha: $(SLICE_BUILD)/7_route.odb FORCE
 $(SLICE_BUILD)/8_finish.odb: $(SLICE_BUILD)/8_finish.sha
 	$(RUN) $(SLICE_BUILD)/logs/8_finish.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/8_finish.tcl
 
-$(SLICE_BUILD)/8_finish.spef: $(SLICE_BUILD)/8_finish.odb
+# A stage's side outputs get an empty recipe. Without one, make keeps their old dates after
+# the stage and skips what follows them, such as the GDS.
+$(SLICE_BUILD)/8_finish.spef: $(SLICE_BUILD)/8_finish.odb ;
 
 $(SLICE_BUILD)/9_eco.sha: $(SLICE_BUILD)/8_finish.odb $(SLICE_BUILD)/8_finish.spef $(SLICE_KIT_LIBS) FORCE
 	@$(call stamp,$(SLICE_ECO_SETTINGS)) $@ $< flow/slice/9_eco.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
@@ -112,7 +114,7 @@ $(SLICE_BUILD)/9_eco.sha: $(SLICE_BUILD)/8_finish.odb $(SLICE_BUILD)/8_finish.sp
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_eco.sha
 	$(RUN) $(SLICE_BUILD)/logs/9_eco.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/9_eco.tcl
 
-$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.odb
+$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.odb ;
 
 # KLayout reads a run-time copy of the kit's layer technology, whose LEF paths are made
 # absolute. Relative ones count from the DEF's folder, and a GDS streamed without them loses

@@ -227,7 +227,9 @@ $(TOP_BUILD)/7_route.sha: $(TOP_BUILD)/6_cts.odb $(TOP_MACRO_LIBS_SLOW) $(TOP_MA
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.sha
 	$(RUN) $(TOP_BUILD)/logs/7_route.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/7_route.tcl
 
-$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/7_route.odb
+# A stage's side outputs get an empty recipe. Without one, make keeps their old dates after
+# the stage and skips what follows them, such as the GDS.
+$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/7_route.odb ;
 
 $(TOP_BUILD)/8_finish.sha: $(TOP_BUILD)/7_route.odb FORCE
 	@$(call stamp,$(TOP_FINISH_SETTINGS)) $@ $< flow/top/8_finish.tcl $(PLATFORM_DIR)/rcx_patterns.rules
@@ -235,7 +237,7 @@ $(TOP_BUILD)/8_finish.sha: $(TOP_BUILD)/7_route.odb FORCE
 $(TOP_BUILD)/8_finish.odb: $(TOP_BUILD)/8_finish.sha
 	$(RUN) $(TOP_BUILD)/logs/8_finish.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/8_finish.tcl
 
-$(TOP_BUILD)/8_finish.spef: $(TOP_BUILD)/8_finish.odb
+$(TOP_BUILD)/8_finish.spef: $(TOP_BUILD)/8_finish.odb ;
 
 $(TOP_BUILD)/9_eco.sha: $(TOP_BUILD)/8_finish.odb $(TOP_BUILD)/8_finish.spef $(TOP_MACRO_LIBS_SLOW) \
   $(TOP_MACRO_LIBS_FAST) FORCE
@@ -246,7 +248,7 @@ $(TOP_BUILD)/9_eco.sha: $(TOP_BUILD)/8_finish.odb $(TOP_BUILD)/8_finish.spef $(T
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.sha
 	$(RUN) $(TOP_BUILD)/logs/9_eco.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/9_eco.tcl
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
 
 # KLayout reads a run-time copy of the kit's layer technology with absolute LEF paths, since
 # relative ones count from the DEF's folder and a GDS streamed without them loses its vias
