@@ -107,7 +107,7 @@ $(SLICE_BUILD)/8_finish.odb: $(SLICE_BUILD)/8_finish.sha
 $(SLICE_BUILD)/8_finish.spef: $(SLICE_BUILD)/8_finish.odb ;
 
 $(SLICE_BUILD)/9_eco.sha: $(SLICE_BUILD)/8_finish.odb $(SLICE_BUILD)/8_finish.spef $(SLICE_KIT_LIBS) FORCE
-	@$(call stamp,$(SLICE_ECO_SETTINGS)) $@ $< flow/slice/9_eco.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
+	@$(call stamp,$(SLICE_ECO_SETTINGS)) $@ $< flow/slice/9_eco.tcl flow/common/spef_scale.py flow/common/electrical_repair.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
 	  flow/common/liberty.tcl flow/common/clock_report.tcl flow/common/timing_report.tcl \
 	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 

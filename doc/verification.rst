@@ -50,12 +50,13 @@ overflows.
 Coverage and mutants
 --------------------
 
-Measured by ``signoff run --only coverage,mutants`` on commit 9fd945d:
+Measured by ``signoff run --only coverage,mutants`` on commit c24a0f3, whose
+RTL is the frozen one. ``make ci`` runs the same checks on every commit.
 
 =======  =======  ==========  ===================  =======================
 Level    Lines    Branches    Mutants, all         Mutants, control logic
 =======  =======  ==========  ===================  =======================
-slice    99.15%   97.80%      29 of 30             18 of 20
+slice    99.15%   97.80%      29 of 30             17 of 20
 top      99.11%   97.89%      27 of 30             17 of 20
 =======  =======  ==========  ===================  =======================
 
@@ -69,9 +70,9 @@ test at the ports can catch them:
 
 * The state clear counter with a bit inverted still writes all 512 words,
   in another order, and finishes in the same cycle.
-* ``valid_c0``, ``valid_c3``, ``write_c4``, the write enable and the decode
-  stage's ``request_valid`` without reset are cleared by the first clock edge
-  of a reset, which lasts at least two edges.
+* ``valid_c0``, ``valid_c2``, ``valid_c3``, ``write_c4``, the write enable
+  and the decode stage's ``request_valid`` without reset are cleared by the
+  first clock edge of a reset, which lasts at least two edges.
 * A configuration write that does not clear the counters: the loss reference
   is cleared, so the next loss reply reports NOREF and overwrites the
   counters before they are read.
@@ -95,6 +96,21 @@ Weak spots that remain: histogram bits 9 to 15 stuck at zero are seen only in
 one bin of one slice (``test=saturate``), and a reset cannot yet be placed
 inside the 512-cycle clear, because the vector format starts a reset only
 after a taken beat.
+
+Gate-level simulation
+---------------------
+
+The sign-off command runs every bench run on the synthesized and the final
+netlist, from all ones and from three random starts. The top's first run
+failed seven runs from the third random start: a delay record lost its bin,
+and the first records of ``test=race`` had a constant pattern ORed in. The
+threshold profiles, the slice's record register and the state store's write
+data have an asynchronous reset and sit behind clock gates that were closed
+during reset. In a two-state simulation that starts with the synchronized
+reset already low, there is no falling edge and no clock edge, so those
+registers kept their random start. Their gates now stay open while reset is
+asserted. Silicon resets them either way. The bench could not see this on
+the RTL, since its RTL runs start from zeros.
 
 Own checks
 ----------

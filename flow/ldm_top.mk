@@ -131,11 +131,12 @@ TOP_FINISH_SETTINGS := TOP_FILL_CELLS
 # ECO: the last repair reaches for these margins over the flow's own extraction
 TOP_ECO_SETUP_MARGIN := 0.05
 TOP_ECO_HOLD_MARGIN := 0.04
-TOP_ECO_CAP_MARGIN := 20
+TOP_SPEF_FACTORS := slow 1.12 fast 0.88
+export TOP_SPEF_FACTORS
 TOP_ANTENNA_BUFFER := sg13g2_buf_8
-export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_CAP_MARGIN TOP_ANTENNA_BUFFER
+export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ANTENNA_BUFFER
 TOP_ECO_SETTINGS := TOP_BACK_CORNERS TOP_MIN_LAYER TOP_MAX_LAYER TOP_ROUTE_ADJUSTMENTS TOP_ECO_SETUP_MARGIN \
-  TOP_ECO_HOLD_MARGIN TOP_ECO_CAP_MARGIN TOP_SLEW_MARGIN TOP_FILL_CELLS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS \
+  TOP_ECO_HOLD_MARGIN TOP_SPEF_FACTORS TOP_SLEW_MARGIN TOP_FILL_CELLS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS \
   TOP_ANTENNA_BUFFER DONT_USE_CELLS
 
 # Layout: the kit's cells, the routed slice and the configuration SRAM. The SRAM layouts have
@@ -242,7 +243,7 @@ $(TOP_BUILD)/8_finish.spef: $(TOP_BUILD)/8_finish.odb ;
 $(TOP_BUILD)/9_eco.sha: $(TOP_BUILD)/8_finish.odb $(TOP_BUILD)/8_finish.spef $(TOP_MACRO_LIBS_SLOW) \
   $(TOP_MACRO_LIBS_FAST) FORCE
 	@$(call stamp,$(TOP_ECO_SETTINGS)) $@ $< $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS_FAST) $(TOP_SDC_FUNC) \
-	  flow/top/9_eco.tcl flow/common/liberty.tcl flow/common/clock_report.tcl flow/common/timing_report.tcl \
+	  flow/top/9_eco.tcl flow/common/spef_scale.py flow/common/electrical_repair.tcl flow/common/liberty.tcl flow/common/clock_report.tcl flow/common/timing_report.tcl \
 	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.sha

@@ -4,6 +4,7 @@
 source flow/common/liberty.tcl
 source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
+source flow/common/electrical_repair.tcl
 
 set out $::env(SLICE_BUILD)
 read_db $out/8_finish.odb
@@ -15,10 +16,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set report $out/reports/9_eco
 
+# Each corner reads the extraction with its capacitance scaled as sign-off scales it, since the
+# nominal figures left sign-off 0.18 ns worse on the slice's scan_en tree and 31 ps worse on hold.
+# The SDC is read again after them, because its port budgets count from the mean clock arrival.
 proc annotate {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+  foreach {corner factor} $::env(SLICE_SPEF_FACTORS) {
+    exec python3 flow/common/spef_scale.py $spef $factor $spef.$corner
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
   }
+  read_sdc $::env(SLICE_SDC_FUNC)
 }
 
 proc worst {side} {
@@ -53,9 +60,10 @@ set hold [worst min]
 set antennas [antenna_pins $report.antennas_before.txt]
 puts [format "extracted: setup %.3f ns, hold %.3f ns" $setup $hold]
 
-# The repair runs on a timing miss, within the margins that sign-off's own extraction eats, or
-# on an antenna miss
-if {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || $hold < $::env(SLICE_ECO_HOLD_MARGIN) || [llength $antennas] > 0} {
+# The repair runs on a timing miss within the margins, on an antenna miss, or on a slew or
+# capacitance miss
+if {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || $hold < $::env(SLICE_ECO_HOLD_MARGIN) || [llength $antennas] > 0 ||
+    [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -63,6 +71,7 @@ if {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || $hold < $::env(SLICE_ECO_HOLD_MAR
 
   remove_fillers
   global_route -start_incremental
+  repair_electrical $::env(SLICE_ANTENNA_BUFFER)
   repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN)
 

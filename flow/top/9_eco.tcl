@@ -4,6 +4,7 @@
 source flow/common/liberty.tcl
 source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
+source flow/common/electrical_repair.tcl
 
 set out $::env(TOP_BUILD)
 read_db $out/8_finish.odb
@@ -19,10 +20,16 @@ foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENTS) {
 set block [ord::get_db_block]
 set report $out/reports/9_eco
 
+# Each corner reads the extraction with its capacitance scaled as sign-off scales it, since the
+# nominal figures left sign-off 0.18 ns worse on the slice's scan_en tree and 31 ps worse on hold.
+# The SDC is read again after them, because its port budgets count from the mean clock arrival.
 proc annotate {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+  foreach {corner factor} $::env(TOP_SPEF_FACTORS) {
+    exec python3 flow/common/spef_scale.py $spef $factor $spef.$corner
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
   }
+  read_sdc $::env(TOP_SDC_FUNC)
 }
 
 proc worst {side} {
@@ -57,10 +64,8 @@ set hold [worst min]
 set antennas [antenna_pins $report.antennas_before.txt]
 puts [format "extracted: setup %.3f ns, hold %.3f ns" $setup $hold]
 
-# The repair always runs. Timing is repaired within the margins that sign-off's own extraction
-# eats, and capacitance with a margin too, since sign-off's slow corner takes the wire
-# capacitance 12% higher than our extraction and the diodes add load. Antenna misses that the
-# router's diode rounds left get a buffer.
+# The repair always runs. Timing is repaired within its margins, and slew and capacitance where
+# they miss. Antenna misses that the router's diode rounds left get a buffer.
 puts "capacitance violations: [sta::max_capacitance_violation_count]"
 set before {}
 foreach inst [$block getInsts] {
@@ -80,7 +85,7 @@ set_dont_touch [get_nets $port_nets]
 
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin $::env(TOP_ECO_CAP_MARGIN) -slew_margin $::env(TOP_ECO_CAP_MARGIN)
+repair_electrical $::env(TOP_ANTENNA_BUFFER)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
