@@ -128,9 +128,10 @@ TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_FILL_CELLS
 TOP_FINISH_SETTINGS := TOP_FILL_CELLS
 
-# ECO: the last repair reaches for these margins over the flow's own extraction
+# ECO: the last repair reaches for these margins over sign-off's corner capacitance. Hold gets
+# none, since every hold buffer's route risks an open at a slice pin (see the ECO's own check).
 TOP_ECO_SETUP_MARGIN := 0.05
-TOP_ECO_HOLD_MARGIN := 0.04
+TOP_ECO_HOLD_MARGIN := 0.0
 TOP_SPEF_FACTORS := slow 1.12 fast 0.88
 export TOP_SPEF_FACTORS
 TOP_ANTENNA_BUFFER := sg13g2_buf_8

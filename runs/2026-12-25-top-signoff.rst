@@ -104,3 +104,57 @@ corners, slack, clocks, macros), and eleven stayed open:
 The strict antenna deck (``make check-antenna-strict``, 576 s) found no
 marker at the top level. Its only markers are the slice's one net at a
 ratio of 201.6, inside each slice copy.
+
+The slice after the RTL change
+------------------------------
+
+The slice was built again from synthesis with the new RTL. Its first
+sign-off run failed on two things that its own ECO had not seen::
+
+  fail hold/func/fast_1p32V_m40C: -0.006053 ns (at least 0), request[338]$_DFF_P_/Q
+       to u_state_store.g_bank[3].u_sram.u_macro/A_ADDR[8]
+  fail slew/func/slow_1p08V_125C: 1 pins over; worst
+       u_state_store.g_bank[0].u_sram.u_macro/A_DIN[7] 0.6495 ns (at most 0.5952)
+
+Sign-off extracts with the nominal rules and takes the capacitance times 1.12
+at the slow corner and 0.88 at the fast one, while the ECO read the nominal
+extraction at both. A second ECO with a hold margin of 0.08 ns and
+``repair_design`` at a slew margin of 20% fixed both, but broke setup::
+
+  fail setup/func/slow_1p08V_125C: -0.18471 ns (at least 0), scan_en to
+       operand_c2[111]$_DFF_P_/SCE; 69 of 10132 endpoints miss
+
+``repair_design`` had split the scan_en tree where it exceeded the kit's
+fanout limit of 8, which it did only by counting antenna diodes as loads,
+with an sg13g2_buf_1 that drove eight loads at a 0.71 ns edge. The ECO
+stages of both levels now read each corner's extraction with its capacitance
+scaled as sign-off scales it (``flow/common/spef_scale.py``). With that
+copy, OpenSTA gave this path the same slack as sign-off, -0.1847 ns. In
+place of ``repair_design`` they size up a driver that is over its
+capacitance limit and put a buffer beside a load pin whose edge is too slow
+(``flow/common/electrical_repair.tcl``). On the slice's finished database,
+that mended the one slew miss and left no slew or capacitance miss.
+
+The top against the new slice
+-----------------------------
+
+The top was built again from placement against the new slice's views.
+Detailed routing took 36 passes to reach zero violations (12,609 after the
+first), and two diode rounds after it took the antenna nets from 67 to 6 and
+then 0. The whole stage took 55 minutes. The ECO then
+met three problems in turn:
+
+* ``repair_timing -setup`` rebuffered the scan_en tree, whose endpoint
+  ``u_slice0/scan_en`` had +0.041 ns against the margin of 0.05 ns, and
+  stopped with ``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net
+  scan_en``. Setup is now repaired by sizing alone.
+* Buffers put beside bank 2's ``A_MEN``, ``A_REN`` and ``A_WEN`` for their
+  slow edges were left unrouted by the incremental router, which the stage's
+  ``design_is_routed`` caught. Slew and capacitance misses are now mended at
+  the top by sizing up the driver only.
+* With ten hold buffers, and again without them, extraction found four nets
+  open: ``slice_payload[5]``, ``[6]``, ``[9]`` and ``[12]``, each at a slice
+  input, while the router reported no violation. The stage caught them. The
+  ECO's hold margin is now 0, since the extraction with sign-off's
+  capacitance already shows hold as sign-off does, and a net that extraction
+  finds open is routed once more from fresh guides before the stage fails.

@@ -19,4 +19,11 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
 2026-12-25     top        129a7f5     clock tree     +0.112 ns   0           +0.043 ns   --        --     290,208 um2   2026-12-25-top-backend
 2026-12-25     top        129a7f5     global route   -0.419 ns   --          -0.128 ns   0         --     --            2026-12-25-top-backend
 2026-12-25     top        129a7f5     detail route   --          --          --          0         0      --            2026-12-25-top-backend
+2026-12-25     top        e30b1df     detail route   --          --          --          0         0      --            2026-12-25-top-signoff
+2026-12-25     top        e30b1df     sign-off       +0.124 ns   0           +0.010 ns   0         0      306,110 um2   2026-12-25-top-signoff
+                                                                                                                        (FAIL: gatesim, open
+                                                                                                                        net, capacitance)
+2026-12-25     slice      c24a0f3     sign-off       --          --          -0.006 ns   0         0      --            2026-12-25-top-signoff
+                                                                                                                        (FAIL: hold, slew)
+2026-12-25     slice      53deab4     sign-off       +0.287 ns   0           +0.016 ns   0         0      370,150 um2   2026-12-25-top-signoff
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================

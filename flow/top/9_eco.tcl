@@ -85,8 +85,21 @@ set_dont_touch [get_nets $port_nets]
 
 remove_fillers
 global_route -start_incremental
-repair_electrical $::env(TOP_ANTENNA_BUFFER)
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
+# Slew and capacitance misses are mended by sizing up the driver. Buffers put beside bank 2's
+# enable pins were left unrouted by the incremental router.
+foreach check {max_capacitance max_slew} {
+  foreach name [electrical_violators $check] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    size_up [get_cells -of_objects $pin]
+  }
+}
+# Setup is repaired by sizing alone. Rebuffering the scan_en tree tried to join a port net
+# (ODB-0373).
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
 # Each gate pin left over gets a buffer beside it whose larger input gate takes the long wire
@@ -164,32 +177,60 @@ foreach net {VDD VSS} {
   }
 }
 
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
-# Extraction rewrites the router's patches, so it follows the writes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/final.spef
-annotate $out/final.spef
-
-# Nets that extraction finds only partly routed. An ECO route once left a slice input off its
-# net while the router reported no violation, so the stage fails on any.
-set partial {}
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set listing 0
-foreach line [split $annotation \n] {
-  if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
-    set listing 1
-  } elseif {[regexp {^Found} $line]} {
-    set listing 0
-  } elseif {$listing && [regexp {^ (\S+)$} $line -> driver]} {
-    lappend partial $driver
+# Nets that extraction finds only partly routed. The ECO's route has left slice inputs off their
+# nets while the router reported no violation, so such nets are routed once more from fresh
+# guides, and the stage fails on any that stay open.
+proc partial_drivers {} {
+  set partial {}
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set listing 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set listing 1
+    } elseif {[regexp {^Found} $line]} {
+      set listing 0
+    } elseif {$listing && [regexp {^ (\S+)$} $line -> driver]} {
+      lappend partial $driver
+    }
   }
+  return $partial
 }
-if {[llength $partial] > 0} {
-  error "nets partly routed, by driver: $partial"
+
+define_process_corner -ext_model_index 0 X
+for {set round 0} {1} {incr round} {
+  write_db $out/final.odb
+  write_def $out/final.def
+  write_verilog $out/final.v
+
+  # Extraction rewrites the router's patches, so it follows the writes
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/final.spef
+  annotate $out/final.spef
+
+  set partial [partial_drivers]
+  if {[llength $partial] == 0} {
+    break
+  }
+  if {$round > 0} {
+    file mkdir $out/scratch
+    file rename -force $out/final.odb $out/scratch/9_eco.open.odb
+    error "nets partly routed, by driver: $partial"
+  }
+  puts "partly routed nets, by driver: $partial"
+  remove_fillers
+  global_route -start_incremental
+  foreach driver $partial {
+    set net [[sta::sta_to_db_pin [get_pins $driver]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report.congestion_open.rpt
+  detailed_route -output_drc $report.drc_open.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+  filler_placement $::env(TOP_FILL_CELLS)
+  global_connect
 }
 
 # Reports with extracted parasitics
