@@ -48,7 +48,8 @@ foreach {line name} [regexp -all -inline -line {^ (\S+)$} $unannotated] {
   }
   set loads 0
   if {[llength $net]} {
-    set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    # A driver alone on its net, such as a tree's dummy load cell, counts as no load
+    set loads [expr {max(0, [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1)}]
   }
   puts $results "unannotated $name $loads"
 }

@@ -85,8 +85,9 @@ set_dont_touch [get_nets $port_nets]
 
 remove_fillers
 global_route -start_incremental
-# Slew and capacitance misses are mended by sizing up the driver. Buffers put beside bank 2's
-# enable pins were left unrouted by the incremental router.
+# Slew and capacitance misses are mended by sizing up the driver. Buffers that insert_buffer
+# put beside bank 2's enable pins, or beside their sg13g2_o21ai_1 drivers, which have no larger
+# size, were left unrouted by the incremental router, so those slew misses stay.
 foreach check {max_capacitance max_slew} {
   foreach name [electrical_violators $check] {
     set pin [get_pins $name]
@@ -219,7 +220,6 @@ for {set round 0} {1} {incr round} {
     error "nets partly routed, by driver: $partial"
   }
   puts "partly routed nets, by driver: $partial"
-  remove_fillers
   global_route -start_incremental
   foreach driver $partial {
     set net [[sta::sta_to_db_pin [get_pins $driver]] getNet]
@@ -228,9 +228,9 @@ for {set round 0} {1} {incr round} {
     }
   }
   global_route -end_incremental -congestion_report_file $report.congestion_open.rpt
+  # The fill stays in place: filler_placement after extraction placed none, and the gaps broke
+  # NW.b and pSD.b
   detailed_route -output_drc $report.drc_open.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
-  filler_placement $::env(TOP_FILL_CELLS)
-  global_connect
 }
 
 # Reports with extracted parasitics
