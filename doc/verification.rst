@@ -119,11 +119,17 @@ Own checks
 a four-state Icarus simulation in which no control output is unknown after
 reset (R14), a scan shift through every chain of the final netlists, flat
 timing and the clock report across both levels (R5, R8), hold-buffer area
-(R9), slice utilization, TopMetal2 spacing, the summed IR drop and the top's
-congestion map (R6). Each was seen to fail on a bad input. So far the
-four-state simulation passes on the RTL (``desc_ready`` rises 516 cycles
-after release, nothing unknown from three start states), the scan shift
-passes through the two slice chains of 1,633 flops and the eight top chains
-of 1,919 to 1,922 flops on netlists written from the placed databases, slice
-utilization passes at 53.1%, and the top's congestion map shows no overflow
-on its global route. The others need the top's final layout.
+(R9), slice utilization, TopMetal2 spacing, the summed IR drop, latency and
+throughput from the bench figures, the top's congestion map (R6), and the
+kit's antenna deck made stricter for drivers that only a higher metal joins.
+Each was seen to fail on a bad input.
+
+On the layouts of commit 4c3a9f4 (slice 53deab4) these pass: the four-state
+simulation, the scan shift through all ten chains of the final netlists,
+hold-buffer area (2.40%), slice utilization (53.1%), TopMetal2 spacing, the
+IR sum (0.341% and 0.305%), latency (10 cycles) and reply interval (2
+cycles), the congestion map (no overflow) and the strict antenna deck on the
+slice. These miss, and stand in ``signoff/pending``: flat timing (setup
+-0.185 ns from ``scan_en`` into slice 0, hold -0.052 ns at bank 3's
+address), the flat clock skew (0.740 ns against 0.7 ns), and the strict
+antenna deck on the top (three nets up to a ratio of 210.9).

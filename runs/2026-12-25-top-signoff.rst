@@ -21,15 +21,15 @@ guides, and the detailed router did not keep them. 208 of the 260 nets were
 long inputs of repair buffers (``place*``). The route stage now repairs with
 diodes only (``-diode_only``) and a ratio margin of 30%:
 
-==============================  ==========  ==========
-Antenna nets                    jumpers     diodes only
-==============================  ==========  ==========
-global route, first count       439         439
-after the global-route repair   0           0
-after detailed routing          260         67
-after diode rounds 1, 2, 3      435 diodes  4, 1, 1
+==============================  ==============  ==============
+Antenna nets                    jumpers         diodes only
+==============================  ==============  ==============
+global route, first count       439             439
+after the global-route repair   0               0
+after detailed routing          260             67
+after diode rounds 1, 2, 3      435 diodes      4, 1, 1
                                 (unfinished)
-==============================  ==========  ==========
+==============================  ==============  ==============
 
 Global routing put in 767 diodes. Detailed routing reached zero violations
 after 31 passes in 18 minutes, and the whole stage took 28 minutes.
@@ -158,3 +158,73 @@ met three problems in turn:
   ECO's hold margin is now 0, since the extraction with sign-off's
   capacitance already shows hold as sign-off does, and a net that extraction
   finds open is routed once more from fresh guides before the stage fails.
+
+With the fill kept in place during that second route, the top reached GDS at
+commit 4c3a9f4. Sign-off (``signoff run signoff/ldm_top.toml -j 10``,
+12 minutes):
+
+==========================  ==============================================
+Figure                      Value
+==========================  ==============================================
+verdict                     OPEN: 29 checks pass, electrical and record open
+setup slack, slow           +0.108 ns
+hold slack, fast            +0.003 ns
+DRC, LVS                    clean
+static IR drop              0.285% VDD, 0.252% VSS
+power, typical, workload    82.3 mW (slices at 11.94 mW each)
+cell area                   302,056 um2, 19,725 placed cells
+==========================  ==============================================
+
+The open electrical item::
+
+  fail slew/func/slow_1p08V_125C: 3 pins over; worst u_bank2.u_sram.u_macro/A_MEN
+       0.8 ns (at most 0.5952), u_bank2.u_sram.u_macro/A_REN 0.8 ns (at most 0.5952)
+
+Both enables come from ``sg13g2_o21ai_1`` cells, which have no larger size.
+Buffers put beside the pins, and then beside the drivers, by
+``insert_buffer`` were left without wires by the ECO's incremental route,
+which ``design_is_routed`` caught both times. That cause is not understood
+yet.
+
+Own checks on these layouts
+---------------------------
+
+``make check-flat-timing`` (both netlists, each slice copy's SPEF with
+``-path``, one corner and mode a session)::
+
+  flat-timing: func slow: worst setup or recovery slack -0.185 ns at
+               u_slice0/u_state_store.u_capture_gate.u_cell/SCE  << FAIL
+  flat-timing: func fast: worst hold or removal slack -0.052 ns at
+               u_bank3.u_sram.u_macro/A_ADDR[7]  << FAIL
+  flat-timing: shift slow: worst hold or removal slack 0.089 ns at
+               u_slice1/u_state_store.g_bank[1].u_sram.u_macro/A_DIN[38]
+
+``make check-clock-report``::
+
+  clock-report: shared root ends at clock_root_9_buffer/X: late 1.313 ns,
+                early 1.170 ns, credit 0.144 ns
+  clock-report: insertion delay 3.872 ns at u_slice1/valid_c0$_DFF_PN0_/CLK
+                (limit 5.1 ns)
+  clock-report: skew 0.740 ns over 15350 flop and SRAM clock pins, from
+                u_slice3/operand_c3[44]$_DFF_P_/CLK to u_slice1/valid_c0$_DFF_PN0_/CLK
+                (limit 0.7 ns)  << FAIL
+
+The checks that pass: hold-buffer area 2.40% (limit 10%), summed IR drop
+0.341% VDD and 0.305% VSS (limit 3%), TopMetal2 spacing (closest 20 um),
+latency 10 cycles and reply interval 2 cycles, slice utilization 53.1%, the
+top's congestion map (no overflow), the four-state reset simulation, and the
+strict antenna deck on the slice (0 markers, 213 s). On the top the strict
+deck flags three of the top's own nets at ratios 200.0, 201.5 and 210.9
+against 200, none above 220 (436 s).
+
+The flat setup miss is at the endpoint that is also the slice's own worst
+(+0.287 ns in its sign-off), so scan_en reaches slice 0 later in the flat
+design than the slice's 4.3 ns input budget assumes. The flat skew runs from
+slice 3's earliest register to slice 1's latest, and the slice's own tree is
+0.384 ns wide. Neither cause has been traced further, and neither tree has
+been rebalanced for them yet.
+
+``make check-scan-shift`` on the two final netlists passes: both slice chains
+of 1,633 flops shift 65 of 65 bits through, and the eight top chains of 283
+top flops each continue into their slice's chain. 2,264 of the top's 2,266
+scan flops are on chains.

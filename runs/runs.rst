@@ -26,4 +26,6 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
 2026-12-25     slice      c24a0f3     sign-off       --          --          -0.006 ns   0         0      --            2026-12-25-top-signoff
                                                                                                                         (FAIL: hold, slew)
 2026-12-25     slice      53deab4     sign-off       +0.287 ns   0           +0.016 ns   0         0      370,150 um2   2026-12-25-top-signoff
+2026-12-25     top        4c3a9f4     sign-off       +0.108 ns   0           +0.003 ns   0         0      302,056 um2   2026-12-25-top-signoff
+                                                                                                                        (OPEN: bank 2 slew)
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================

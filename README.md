@@ -17,54 +17,69 @@ figures.
 
 ## Targets
 
-Each figure names the run and commit that made it. Placement figures use an
-ideal clock and are not sign-off figures.
+Each figure names the run and commit that made it. "Sign-off" means `signoff run` on the
+build of the commit named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Period, setup slack at slow corner with OCV | 8.57 ns, slack >= 0 | slice +0.463 ns at sign-off; top +0.105 ns at global route (estimated parasitics) | slice: `signoff run`, commit ec7374c; top: route stage, 129a7f5 |
-| Hold slack, fast corner | >= 0 | slice +0.017 ns at sign-off | slice sign-off, ec7374c |
-| Insertion delay, flat | <= 5.1 ns | not measured flat yet; slice alone 1.53 ns, top taps 1.96 to 1.98 ns, top register groups 3.27 to 3.34 ns mean | slice sign-off, ec7374c; top clock tree stage, 129a7f5 |
-| Skew, flat, S + 0.1 (L - C) | <= 0.7 ns | not measured flat yet; slice alone 0.395 ns (sign-off's clock_skew_ns) | slice sign-off, ec7374c |
-| Hold-fix buffers | < 10% of cell area | slice 2.39% (1.96% at SRAM data inputs); top 0.90% after its clock tree | slice ECO stage, ec7374c; top clock tree stage, 129a7f5 |
-| Latency, last beat to record | <= 15 cycles | 10 cycles | bench `test=workload`, 9fd945d |
-| Throughput, sustained | one reply every 2 cycles | 2.00 cycles per reply | bench `test=workload`, 9fd945d |
-| Static IR drop | 3% per rail (2.0% slice, 1.0% top) | slice 0.055% VDD, 0.046% VSS, fed at its own pins; top not run | slice sign-off, ec7374c |
-| Slice utilization | 52% | 53.1% routed (50.5% placed) | slice sign-off, ec7374c; placement, 1dc1c0d |
-| Port budgets | top 3.2 / 3.6 ns; slice 4.3 ns outside | slice met at sign-off; top constraints pass the early run | slice sign-off; `make ci` |
-| Size | slice about 16,000, top about 13,000 own | slice 18,188 placed cells final (11,867 synthesized); top 16,387 placed (9,819 synthesized without buffers) | slice sign-off, ec7374c; top placement, 129a7f5 |
-| DRC and LVS | clean | slice clean; top not run | slice sign-off, ec7374c |
+| Period, setup slack at slow corner with OCV | 8.57 ns, slack >= 0 | slice +0.287 ns; top +0.108 ns | slice sign-off, 53deab4; top sign-off, 4c3a9f4 |
+| Hold slack, fast corner | >= 0 | slice +0.016 ns; top +0.003 ns | as above |
+| Insertion delay, flat | <= 5.1 ns | 3.872 ns (latest register, in slice 1) | `make check-clock-report`, 4c3a9f4 |
+| Skew, flat, S + 0.1 (L - C) | <= 0.7 ns | **0.740 ns, missed** (slice 3 to slice 1 registers) | `make check-clock-report`, 4c3a9f4 |
+| Flat timing, both levels, func and shift, slow and fast | slack >= 0 | **missed**: setup -0.185 ns from `scan_en` into slice 0 (func, slow), hold -0.052 ns at bank 3's `A_ADDR[7]` (fast); shift slow passes | `make check-flat-timing`, 4c3a9f4 |
+| Hold-fix buffers | < 10% of cell area | 2.40% of the cell area of the top and four slices (top 1.2%, slice 2.65%) | `make check-hold-area`, 4c3a9f4 |
+| Latency, last beat to record | <= 15 cycles | 10 cycles | bench `test=workload`, `make check-bench-figures`, 4c3a9f4 |
+| Throughput, sustained | one reply every 2 cycles | 2.00 cycles per reply | as above |
+| Static IR drop | 3% per rail (2.0% slice, 1.0% top) | 0.341% VDD, 0.305% VSS (top 0.285% + slice 0.056%, top 0.252% + slice 0.053%) | `make check-ir-sum`, 4c3a9f4 |
+| Slice utilization | 52% | 53.1% | slice sign-off, 53deab4 |
+| Power, typical corner, workload activity | none set | slice 11.94 mW; top 82.3 mW (the four slices counted at 11.94 mW each) | sign-off, as above |
+| Size | slice about 16,000, top about 13,000 own | slice 18,283 placed cells (11,920 synthesized); top 19,725 placed cells, 9,730 logic cells (10,776 synthesized) | sign-off, as above |
+| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean; strict antenna deck clean on the slice; three of the top's own nets at 200.0 to 210.9 against 200 | sign-off; `make check-antenna-strict` |
+| Coverage | 90% of lines and branches | 99.15% / 97.80% (slice), 99.11% / 97.89% (top) | `make ci`, c24a0f3 |
 
 ## Status
 
-The slice `ldm_slice` gives **SIGNOFF PASS** on commit ec7374c's build (`signoff run
-signoff/ldm_slice.toml --record`, figures in `runs/signoff.csv`). The top `ldm_top` is placed
-with its balanced clock trunk and routed to zero detailed-routing violations, but its antenna
-repair, ECO, GDS and whole sign-off run have not been made (`runs/2026-12-25-top-backend.rst`).
-The block as a whole is **not signed off**.
+The slice `ldm_slice` gives **SIGNOFF PASS** on the build of commit 53deab4, recorded in
+`runs/signoff.csv`. The top `ldm_top`, built at commit 4c3a9f4 against that slice, passes 29
+of the sign-off command's checks, DRC, LVS, timing, gate-level simulation and the levels check
+among them, and stays **open** on two: the slew at three enable pins of bank 2 (0.8 ns against
+0.595 ns) and its record, which waits for a pass. The block as a whole is **not signed off**.
+The story of these runs is in `runs/2026-12-25-top-signoff.rst`.
+
+**RTL freeze.** The RTL is frozen at commit c24a0f3. Its last changes came from the top's
+first sign-off run: clock gates that stay open during reset (gate-level simulation) and
+constant record bits 31 to 27 (crossings). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Closed:
 - specification, plan, review table (R1 to R15), reference model and vectors;
 - RTL of both levels at full size, with `PROFILES` = 8 (`runs/2026-12-25-profiles.rst`);
-- the top-level bench: twelve runs, all passing, coverage 99% of lines and 98% of branches at
-  both levels, mutants 29 of 30 and 18 of 20 (slice), 27 of 30 and 17 of 20 (top);
-- the flow of both levels through placement, the slice through GDS and sign-off;
-- CI (`make ci`), including the placed-slice gate and floorplan check.
+- the top-level bench: twelve runs, all passing on the RTL and on both levels' synthesized
+  and final netlists from four start states; coverage 99% of lines and 98% of branches at both
+  levels, in CI; mutants 29 of 30 and 17 of 20 (slice), 27 of 30 and 17 of 20 (top);
+- both levels through scan, clock tree, routing, antenna repair, fill, scripted ECO and GDS;
+  the slice's views for the top, one corner a session;
+- the slice's sign-off;
+- own checks that pass on the final layouts: four-state reset simulation (R14), the scan
+  shift through all ten chains of the final netlists (2,264 of the top's 2,266 scan flops and
+  all 3,266 of the slice's are on chains), hold-buffer area (R9), slice utilization, TopMetal2 spacing, summed IR drop, latency and throughput, the
+  top's congestion map (no overflow, `runs/ldm_top_congestion.png`), and the strict antenna
+  deck on the slice;
+- CI (`make ci`), 7 minutes 24 seconds on a clean clone of 4c3a9f4 with an empty HOME.
 
-Open:
-- the top's antenna repair (260 nets over the ratio after detailed routing), ECO, GDS and whole
-  sign-off run, and with them the flat insertion, skew, IR and DRC figures of the block
-  (`signoff/pending`);
-- the project's own checks on the final layouts (`make own-checks`): flat timing, clock
-  report, hold-buffer area, TopMetal2 spacing and IR sum need the top's final layout. The
-  four-state reset simulation passes on the RTL, the scan shift through all ten chains passes on
-  the placed netlists, slice utilization passes (53.1%), and the top's congestion map shows no
-  overflow (`runs/ldm_top_congestion.png`);
-- the slice's clock spread is 0.40 ns against the plan's 0.35 ns, and its fast-corner hold at
-  the SRAM data inputs is thin (17 ps);
-- the detailed router's antenna results differ between runs on the same input, so a rebuild
-  may not repeat the recorded figures exactly;
-- RTL freeze has not been declared.
+Open (each in `signoff/pending` with its figure):
+- the top's slew at bank 2's `A_MEN`, `A_REN` and `A_WEN`. Their `sg13g2_o21ai_1` drivers
+  have no larger size, and the buffers that the ECO put in were left unrouted by its
+  incremental router;
+- flat timing across both levels: setup -0.185 ns from `scan_en` into slice 0's capture
+  gate, and hold -0.052 ns at bank 3's address pin at the fast corner;
+- flat clock skew, 0.740 ns against 0.7 ns (R5). The slice's own skew is 0.384 ns against
+  the plan's 0.35 ns;
+- the strict antenna deck flags three of the top's own nets at ratios up to 210.9 against 200;
+- the top's hold slack at sign-off is thin (+0.003 ns), and the ECO routes four nets at slice
+  inputs twice, since its first route leaves them open while the router reports no violation;
+- the router's results differ between runs on the same input, so a rebuild may not repeat the
+  recorded figures exactly.
 
 ## Building and testing
 
@@ -74,10 +89,12 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, and the top's `--early` run on its synthesized netlist (about 8 minutes on 4 threads) |
+| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, and the top's `--early` run on its synthesized netlist (7 minutes 24 seconds on 4 threads, clean clone of 4c3a9f4) |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top |
+| `make top-gds`, `make top-signoff` | the top to GDS against the slice's views, and its sign-off |
+| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the final layouts |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` |
 
