@@ -22,3 +22,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: the frozen RTL's signed-off cell area (370,150 um2) and the four
+# 512x64 SRAMs (600,400 um2) at 52% of the core, with the 5 um core margin around it.
+[[goal]]
+figure = "die_area_um2"
+max = 1904000

@@ -64,3 +64,9 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# Outline at RTL freeze: two columns of slices at their 52% outline, the 700 um spine between
+# them, the 50 um channel and the 40 um edges, about 4,015 by 2,485 um at most.
+[[goal]]
+figure = "die_area_um2"
+max = 9980000
