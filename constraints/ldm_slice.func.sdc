@@ -22,9 +22,15 @@ set_load 0.010 [all_outputs]
 # 64 fF, the top of their delay tables, and sign-off lists them as macro pins.
 set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]
 
+# Functional mode holds the test controls low. The flow sets ::test_controls_free before it
+# reads this file, so that it repairs the scan paths as well.
+if {![info exists ::test_controls_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Budgets count from the mean register clock arrival. Every port gets 4.3 ns outside the slice,
-# and 0.1 ns outside is kept for hold. The scan ports are timed here too, and scan_en and
-# test_mode stay free, so the flow also repairs the shift paths.
+# and 0.1 ns outside is kept for hold.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

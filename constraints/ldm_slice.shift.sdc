@@ -8,9 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Shift holds the scan enable and the test mode high, which selects every flop's scan input
-# and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high for the whole test. The scan enable is left free, so that its fall
+# before a capture edge and its rise after it are timed at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation

@@ -36,6 +36,13 @@ set_output_delay {*}$outside -min 0.0 $res_outputs
 set_input_delay {*}$outside -max 3.6 [get_ports res_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
 
+# Functional mode holds the test controls low. The flow sets ::test_controls_free before it
+# reads this file, so that it repairs the scan paths as well.
+if {![info exists ::test_controls_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Reset and test
 set test_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 3.2 $test_inputs

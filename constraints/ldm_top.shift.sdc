@@ -8,9 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Shift mode holds scan_en and test_mode high for the whole shift, so only the chains and the
-# reset bypass are timed here.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high for the whole test. The scan enable is left free, so that its fall
+# before a capture edge and its rise after it are timed at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation

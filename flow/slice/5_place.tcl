@@ -7,6 +7,8 @@ source flow/common/timing_report.tcl
 
 set out $::env(SLICE_BUILD)
 read_db $out/4_pdn.odb
+# Test controls free, so scan paths are repaired too
+set ::test_controls_free 1
 read_sdc $::env(SLICE_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -19,8 +19,10 @@ foreach lib $::env(MACRO_LIBS_$upper) {
 
 # write_timing_model counts the ports' driving cell into every arc, and the top adds its own
 # drivers, so the slice's SDC is read with set_driving_cell ignored. The slice's tree is built,
-# so its clock is propagated.
+# so its clock is propagated. The test controls stay free, so that the model keeps the scan
+# arcs that the top's shift mode times.
 set ::clock_tree_built 1
+set ::test_controls_free 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(SLICE_VIEW_SDC)
