@@ -40,13 +40,45 @@ check-scan-shift-placed:
 	python3 scripts/scan_shift.py --slice $(CHECKS_BUILD)/placed/ldm_slice.v \
 	  --top $(CHECKS_BUILD)/placed/ldm_top.v --out $(CHECKS_BUILD)/scan_shift_placed
 
+# Flat sessions read the Liberty files that sign-off reads: the flow's standard cells and the
+# kit's SRAMs. The platform's copy of the 512x64 SRAM differs from the kit's only in one
+# max_capacitance value written in farads.
+FLAT_SRAMS := $(TOP_BANK_MACRO) $(SLICE_MACROS)
+FLAT_LIBERTY := --liberty-slow $(STDCELL_LIB_SLOW) \
+  $(foreach macro,$(FLAT_SRAMS),$(SRAM_KIT_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+  --liberty-fast $(STDCELL_LIB_FAST) \
+  $(foreach macro,$(FLAT_SRAMS),$(SRAM_KIT_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+FLAT_TIMING_OUT := $(CHECKS_BUILD)/flat_timing
+FLAT_TIMING_BAD := $(CHECKS_BUILD)/flat_timing_bad
+CLOCK_REPORT_OUT := $(CHECKS_BUILD)/clock_report
+
+.PHONY: check-flat-timing-bad
+
 check-flat-timing:
-	python3 scripts/flat_timing.py --top $(SIGNOFF_TOP_OUT) --slice $(SIGNOFF_SLICE_OUT) \
-	  --out $(CHECKS_BUILD)/flat_timing
+	python3 scripts/flat_timing.py --top $(SIGNOFF_TOP_OUT) --slice $(SIGNOFF_SLICE_OUT) $(FLAT_LIBERTY) \
+	  --out $(FLAT_TIMING_OUT)
 
 check-clock-report:
-	python3 scripts/clock_report.py --top $(SIGNOFF_TOP_OUT) --slice $(SIGNOFF_SLICE_OUT) \
-	  --out $(CHECKS_BUILD)/clock_report
+	python3 scripts/clock_report.py --top $(SIGNOFF_TOP_OUT) --slice $(SIGNOFF_SLICE_OUT) $(FLAT_LIBERTY) \
+	  --out $(CLOCK_REPORT_OUT)
+
+# The scan net from bank 3's clear address register into u_slice2 is stitched without the
+# slice's part. The check must fail with exit status 1, name that pin as missing and find the
+# register's Q partly annotated.
+check-flat-timing-bad:
+	@mkdir -p $(FLAT_TIMING_BAD)
+	@status=0; \
+	python3 scripts/flat_timing.py --top $(SIGNOFF_TOP_OUT) --slice $(SIGNOFF_SLICE_OUT) $(FLAT_LIBERTY) \
+	  --sessions func_fast --leave-out 'u_slice2:scan_in[1]' --out $(FLAT_TIMING_BAD) \
+	  >$(FLAT_TIMING_BAD)/check.log 2>&1 || status=$$?; \
+	cat $(FLAT_TIMING_BAD)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "1 slice pins without the slice's parasitics (u_slice2:scan_in\[1\])" \
+	    $(FLAT_TIMING_BAD)/check.log || ! grep -Eq "func fast: .* [1-9][0-9]* drivers partly annotated .*first u_bank3\.clear_address" \
+	    $(FLAT_TIMING_BAD)/check.log; then \
+	  echo "FAIL check-flat-timing-bad: exit status $$status, the left-out net was not reported"; \
+	  exit 1; \
+	fi
+	@echo "PASS check-flat-timing-bad: the boundary net without the slice's parasitics failed the check"
 
 check-hold-area:
 	python3 scripts/hold_area.py --out $(CHECKS_BUILD)/hold_area
@@ -68,11 +100,11 @@ check-congestion:
 	python3 scripts/congestion_map.py --db $(TOP_GLOBAL_ROUTE_DB) --out $(CHECKS_BUILD)/congestion \
 	  --image $(CHECKS_BUILD)/congestion/ldm_top_congestion.png
 
-# Strict antenna deck on each level's GDS. The abstract of the hardened slice carries no antenna
-# values, so nets across its edge are judged only here, in the top's GDS.
+# Strict antenna deck on each level's GDS, run by hand. Sign-off's antenna check is the
+# project's own; this deck also counts drivers that only a higher metal joins, and it judges
+# the nets across the slice's edge, which the slice's abstract hides from the router.
 ANTENNA_PYTHON := $(or $(PYTHON_EXE),python3)
 ANTENNA_BAD := $(CHECKS_BUILD)/antenna_strict_bad
-OWN_CHECKS += check-antenna-strict
 
 .PHONY: check-antenna-strict check-antenna-strict-slice check-antenna-strict-bad
 

@@ -25,7 +25,10 @@ def group_of(pin):
 
 
 def check(verdict):
-    figures = flat_session.run_session(arguments, "func", "slow", ["clocks"], os.path.join(arguments.out, "func_slow"))
+    flat_spef, summary = flat_session.stitch(arguments, "slow", os.path.join(arguments.out, "parasitics"))
+    flat_session.judge_stitch(verdict, "slow", summary)
+    figures = flat_session.run_session(arguments, "func", "slow", ["clocks"],
+                                       os.path.join(arguments.out, "func_slow"), flat_spef)
     sinks = figures["sinks"]
     if not sinks or "root" not in figures:
         raise flat_session.CannotRun("the session reported no clock sinks or no root")
@@ -75,11 +78,7 @@ def check(verdict):
                    latest[2] <= INSERTION_LIMIT_NS)
     verdict.figure(f"skew {skew:.3f} ns over {len(sinks)} flop and SRAM clock pins, from {earliest[0]} "
                    f"to {latest[0]} (limit {SKEW_LIMIT_NS} ns); table in {report}", skew <= SKEW_LIMIT_NS)
-    spef_warnings = [line for line in figures["warnings"] if ".spef" in line]
-    verdict.figure(f"parasitics of {len(figures['unannotated'])} loaded drivers missing, "
-                   f"{len(figures['within'])} loads without parasitics within a level, "
-                   f"{figures['across']} across the slice boundary, {len(spef_warnings)} SPEF warnings",
-                   not figures["unannotated"] and not figures["within"] and not spef_warnings)
+    flat_session.judge_annotation(verdict, "func slow", figures)
 
 
 Verdict("clock-report").run(check)

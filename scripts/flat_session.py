@@ -1,21 +1,22 @@
 # OpenSTA sessions on the flat design, shared by the flat timing check and the clock report
 import glob
+import json
 import os
 import re
+import sys
 
-from check_common import CannotRun, environment, require, run_tool
+from check_common import CannotRun, require, run_tool
 
-CORNERS = {
-    "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
-    "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
-}
-SRAMS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 SLICES = 4
 
 
 def add_arguments(parser):
     parser.add_argument("--top", default="build/signoff/ldm_top", help="the top's sign-off output folder")
     parser.add_argument("--slice", default="build/signoff/ldm_slice", help="the slice's sign-off output folder")
+    parser.add_argument("--liberty-slow", nargs="+", default=[], help="Liberty files of the slow corner")
+    parser.add_argument("--liberty-fast", nargs="+", default=[], help="Liberty files of the fast corner")
+    parser.add_argument("--leave-out", action="append", default=[], metavar="INSTANCE:PORT",
+                        help="stitch without the slice's net of this pin (bad input for the check)")
     parser.add_argument("--timeout", type=int, default=3600)
 
 
@@ -28,12 +29,28 @@ def spef(folder, corner):
     return found[0]
 
 
-def liberty(corner):
-    kit = os.path.join(environment("PDK_ROOT"), "ihp-sg13g2", "libs.ref")
-    cells, srams = CORNERS[corner]
-    files = [require(os.path.join(kit, "sg13g2_stdcell", "lib", f"{cells}.lib"))]
-    files += [require(os.path.join(kit, "sg13g2_sram", "lib", f"{macro}_{srams}.lib")) for macro in SRAMS]
-    return files
+def liberty(args, corner):
+    files = getattr(args, f"liberty_{corner}")
+    if not files:
+        raise CannotRun(f"no Liberty files given for the {corner} corner (--liberty-{corner})")
+    return [require(path) for path in files]
+
+
+def stitch(args, corner, folder):
+    """One SPEF of both levels for this corner; returns its path and the stitcher's counts."""
+    os.makedirs(folder, exist_ok=True)
+    flat = os.path.join(folder, f"{corner}.spef")
+    summary = os.path.join(folder, f"{corner}.json")
+    for path in (flat, summary):
+        if os.path.exists(path):
+            os.remove(path)
+    command = [sys.executable, require("scripts/spef_stitch.py"), "--top", spef(args.top, corner),
+               "--slice", spef(args.slice, corner), "--out", flat, "--summary", summary]
+    for pin in args.leave_out:
+        command += ["--leave-out", pin]
+    run_tool(command, os.path.join(folder, f"{corner}.log"), args.timeout)
+    with open(require(summary)) as handle:
+        return flat, json.load(handle)
 
 
 RESULT_PATTERNS = [
@@ -55,14 +72,14 @@ def level(name):
 
 
 def annotation_gaps(path):
-    """Missing loads of partly annotated drivers: across the slice boundary, and within one level."""
+    """Loads without parasitics of partly annotated drivers: across the slice boundary, and within one level."""
     with open(require(path)) as handle:
         text = handle.read()
     whole = re.search(r"Found (\d+) unannotated drivers\.", text)
     part = re.search(r"Found (\d+) partially unannotated drivers\.\n(.*)", text, flags=re.S)
     if not whole or not part:
         raise CannotRun(f"no annotation counts in {path}")
-    across, within = 0, []
+    across, within = [], []
     driver = None
     for line in part.group(2).splitlines():
         if re.fullmatch(r" \S+", line):
@@ -70,7 +87,7 @@ def annotation_gaps(path):
         elif re.fullmatch(r"  \S+", line) and driver is not None:
             load = line.strip()
             if level(load) != level(driver):
-                across += 1
+                across.append(f"{driver} -> {load}")
             else:
                 within.append(f"{driver} -> {load}")
         elif line.strip():
@@ -78,26 +95,25 @@ def annotation_gaps(path):
     return int(whole.group(1)), int(part.group(1)), across, within
 
 
-def run_session(args, mode, corner, parts, out):
-    """One sta session; returns its figures, or raises CannotRun."""
+def run_session(args, mode, corner, parts, out, flat_spef):
+    """One sta session on the stitched SPEF; returns its figures, or raises CannotRun."""
     os.makedirs(out, exist_ok=True)
     env = dict(os.environ)
     env.update({
         "FLAT_OUT": out,
         "FLAT_PARTS": " ".join(parts),
-        "FLAT_LIBERTY": " ".join(liberty(corner)),
+        "FLAT_LIBERTY": " ".join(liberty(args, corner)),
         "FLAT_TOP_NETLIST": require(os.path.join(args.top, "layout", "final.v")),
         "FLAT_SLICE_NETLIST": require(os.path.join(args.slice, "layout", "final.v")),
-        "FLAT_TOP_SPEF": spef(args.top, corner),
-        "FLAT_SLICE_SPEF": spef(args.slice, corner),
+        "FLAT_SPEF": require(flat_spef),
         "FLAT_SDC": require(f"constraints/ldm_top.{mode}.sdc"),
     })
     results_file = os.path.join(out, "results.txt")
     if os.path.exists(results_file):
         os.remove(results_file)
     log = os.path.join(out, "sta.log")
-    output = run_tool(["sta", "-no_init", "-no_splash", "-exit", require("scripts/flat_timing.tcl")], log,
-                      args.timeout, env=env)
+    output = run_tool(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                       require("scripts/flat_timing.tcl")], log, args.timeout, env=env)
     errors = [line for line in output.splitlines() if re.match(r"(Error|\[ERROR)", line)]
     if errors:
         raise CannotRun(f"{mode}/{corner}: {len(errors)} errors in {log}, first: {errors[0]}")
@@ -142,3 +158,22 @@ def run_session(args, mode, corner, parts, out):
     if whole != figures["listed"]:
         raise CannotRun(f"{mode}/{corner}: {whole} unannotated drivers reported, {figures['listed']} judged")
     return figures
+
+
+def judge_stitch(verdict, corner, summary):
+    missing = summary["missing_ports"]
+    verdict.figure(f"{corner} parasitics: {len(summary['instances'])} slice copies, {summary['boundary_nets']} "
+                   f"boundary nets joined at {summary['joined_pins']} slice pins, {len(summary['open_ports'])} "
+                   f"slice ports open at the top, {len(missing)} slice pins without the slice's parasitics"
+                   + (f" ({', '.join(missing[:4])})" if missing else ""),
+                   len(summary["instances"]) == SLICES and not missing)
+
+
+def judge_annotation(verdict, name, figures):
+    spef_warnings = [line for line in figures["warnings"] if ".spef" in line]
+    gaps = figures["across"] + figures["within"]
+    verdict.figure(f"{name}: parasitics of {len(figures['unannotated'])} loaded drivers missing, "
+                   f"{figures['partial']} drivers partly annotated ({len(figures['across'])} loads across the "
+                   f"slice boundary, {len(figures['within'])} within a level), {len(spef_warnings)} SPEF warnings"
+                   + (f", first {gaps[0]}" if gaps else ""),
+                   not figures["unannotated"] and not figures["partial"] and not spef_warnings)

@@ -7,20 +7,36 @@ import os
 import flat_session
 from check_common import CannotRun, Verdict
 
-SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
+SESSIONS = [f"{mode}_{corner}" for mode in ("func", "shift") for corner in ("slow", "fast")]
 
 parser = argparse.ArgumentParser()
 flat_session.add_arguments(parser)
 parser.add_argument("--out", default="build/checks/flat_timing")
+parser.add_argument("--sessions", nargs="+", default=SESSIONS, choices=SESSIONS)
 arguments = parser.parse_args()
 
 
 def check(verdict):
-    # One corner and mode a session, since a session with several corners mixes their latencies
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(SESSIONS)) as pool:
-        futures = {session: pool.submit(flat_session.run_session, arguments, *session, ["slack"],
-                                        os.path.join(arguments.out, "_".join(session)))
-                   for session in SESSIONS}
+    sessions = [tuple(session.split("_")) for session in arguments.sessions]
+    corners = sorted({corner for mode, corner in sessions})
+    folder = os.path.join(arguments.out, "parasitics")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(corners)) as pool:
+        stitches = {corner: pool.submit(flat_session.stitch, arguments, corner, folder) for corner in corners}
+    stitched = {}
+    for corner in corners:
+        try:
+            stitched[corner], summary = stitches[corner].result()
+        except CannotRun as error:
+            verdict.fail(f"{corner} parasitics: cannot stitch: {error}")
+            continue
+        flat_session.judge_stitch(verdict, corner, summary)
+
+    # One corner and mode a session, since a session with several corners mixes their latencies.
+    # At most four single-threaded sta processes run at once.
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        futures = {(mode, corner): pool.submit(flat_session.run_session, arguments, mode, corner, ["slack"],
+                                               os.path.join(arguments.out, f"{mode}_{corner}"), stitched[corner])
+                   for mode, corner in sessions if corner in stitched}
     for (mode, corner), future in futures.items():
         name = f"{mode} {corner}"
         try:
@@ -28,12 +44,7 @@ def check(verdict):
         except CannotRun as error:
             verdict.fail(f"{name}: cannot run: {error}")
             continue
-        spef_warnings = [line for line in figures["warnings"] if ".spef" in line]
-        verdict.figure(f"{name}: parasitics of {len(figures['unannotated'])} loaded drivers missing, "
-                       f"{figures['partial']} drivers partly annotated ({figures['across']} loads across the "
-                       f"slice boundary, {len(figures['within'])} within a level), "
-                       f"{len(spef_warnings)} SPEF warnings",
-                       not figures["unannotated"] and not figures["within"] and not spef_warnings)
+        flat_session.judge_annotation(verdict, name, figures)
         for check_name, label in (("setup", "setup or recovery"), ("hold", "hold or removal")):
             slack, endpoint = figures[check_name]
             verdict.figure(f"{name}: worst {label} slack {slack:.3f} ns at {endpoint}", slack >= 0)

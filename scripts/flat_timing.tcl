@@ -13,24 +13,20 @@ foreach lib $::env(FLAT_LIBERTY) {
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design ldm_top
-
-# Parasitics, each slice copy under its instance
 set slices [get_cells -filter "ref_name == ldm_slice" *]
 puts $results "slices [llength $slices]"
-foreach slice $slices {
-  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
-}
-read_spef $::env(FLAT_TOP_SPEF)
+
+# Parasitics of both levels in one file, each net across a slice pin as one network
+read_spef $::env(FLAT_SPEF)
 
 # The committed SDC of the top, on the built tree. It sets the output loads after the
-# parasitics, which OpenSTA times wrongly until the top's SPEF is read again.
+# parasitics, which OpenSTA times wrongly until the SPEF is read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-read_spef $::env(FLAT_TOP_SPEF)
+read_spef $::env(FLAT_SPEF)
 set_propagated_clock [all_clocks]
 
-# Annotation. Each level's network ends at the slice pins, so every net across the boundary is
-# partly annotated. The judge tells those from real gaps.
+# Drivers without parasitics, or with only part of their net annotated
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set file [open $out/annotation.txt w]
 puts $file $annotation
