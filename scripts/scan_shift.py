@@ -13,11 +13,26 @@ SLICES = 4
 MARGIN_CYCLES = 64
 SRAMS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 
+# Flops that stay off every chain, each with its reason, as the design plan gives them under
+# "Reset and test". Any other flop off the chains fails the check, and so does a listed flop that
+# is on a chain or missing.
+OFF_CHAIN_FLOPS = {
+    "slice": {},
+    "top": {
+        "u_reset_sync.stages[0]$_DFF_PN0_":
+            "reset synchronizer, first stage: rst_n clears it directly and test_mode bypasses it",
+        "u_reset_sync.stages[1]$_DFF_PN0_":
+            "reset synchronizer, second stage: rst_n clears it directly and test_mode bypasses it",
+    },
+}
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--slice", default="build/signoff/ldm_slice/layout/final.v")
 parser.add_argument("--top", default="build/signoff/ldm_top/layout/final.v")
 parser.add_argument("--out", default="build/checks/scan_shift")
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--empty-off-chain-list", action="store_true",
+                    help="allow no flop off the chains, to see the check fail")
 arguments = parser.parse_args()
 
 
@@ -25,7 +40,8 @@ def kit_path(*parts):
     return os.path.join(environment("PDK_ROOT"), "ihp-sg13g2", "libs.ref", *parts)
 
 
-# Cell models from the kit's Liberty. Buffers and inverters are told by their one assign.
+# Cell models from the kit's Liberty. Buffers and inverters are told by their one assign, flops by
+# an edge-triggered always block.
 def cell_models():
     models = os.path.join(arguments.out, "cells.v")
     liberty = require(kit_path("sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"))
@@ -33,8 +49,10 @@ def cell_models():
              os.path.join(arguments.out, "cells.log"), 300)
     with open(models) as handle:
         text = handle.read()
-    buffers, inverters = {}, {}
+    buffers, inverters, flops = {}, {}, set()
     for name, body in re.findall(r"^module (\w+)\(.*?\);(.*?)^endmodule", text, flags=re.S | re.M):
+        if re.search(r"^\s*always @\((posedge|negedge) ", body, flags=re.M):
+            flops.add(name)
         inputs = re.findall(r"^\s*input (\w+);", body, flags=re.M)
         outputs = re.findall(r"^\s*output (\w+);", body, flags=re.M)
         if len(inputs) != 1 or len(outputs) != 1 or "always" in body:
@@ -51,9 +69,9 @@ def cell_models():
             inverters[name] = (inputs[0], outputs[0])
         else:
             buffers[name] = (inputs[0], outputs[0])
-    if "sg13g2_buf_1" not in buffers or "sg13g2_inv_1" not in inverters:
-        raise CannotRun(f"buffers and inverters not recognized in {models}")
-    return models, buffers, inverters
+    if "sg13g2_buf_1" not in buffers or "sg13g2_inv_1" not in inverters or "sg13g2_sdfrbpq_1" not in flops:
+        raise CannotRun(f"buffers, inverters and flops not recognized in {models}")
+    return models, buffers, inverters, flops
 
 
 class Tracer:
@@ -164,6 +182,24 @@ def scan_flops(module):
     return sum(1 for cell, pins in module.instances.values() if "SCD" in pins)
 
 
+# Every flop of the level that no chain passes through, by name
+def off_chain_flops(verdict, level, module, flop_cells, paths):
+    chained = {element for path in paths for element in path if not isinstance(element, tuple)}
+    flops = {name for name, (cell, _) in module.instances.items() if cell in flop_cells}
+    if chained - flops:
+        raise CannotRun(f"{level}: chains pass through {sorted(chained - flops)[:4]}, which are not flops")
+    listed = {} if arguments.empty_off_chain_list else OFF_CHAIN_FLOPS[level]
+    off = flops - chained
+    for name in sorted(off):
+        if name in listed:
+            verdict.figure(f"{level}: {name} is on no chain, listed ({listed[name]})", True)
+        else:
+            verdict.fail(f"{level}: {name} is on no chain and not listed")
+    for name in sorted(set(listed) - off):
+        verdict.fail(f"{level}: {name} is listed as off the chains but is "
+                     f"{'on a chain' if name in chained else 'not in the netlist'}")
+
+
 def simulate(verdict, name, define, chains, sources, lengths, parities):
     cycles = max(lengths) + MARGIN_CYCLES
     image = os.path.join(arguments.out, f"{name}.vvp")
@@ -209,7 +245,7 @@ def simulate(verdict, name, define, chains, sources, lengths, parities):
 def check(verdict):
     require_icarus()
     os.makedirs(arguments.out, exist_ok=True)
-    models, buffers, inverters = cell_models()
+    models, buffers, inverters, flop_cells = cell_models()
 
     # Slice alone
     slice_modules = netlist.read(require(arguments.slice))
@@ -217,10 +253,12 @@ def check(verdict):
         raise CannotRun(f"no module ldm_slice in {arguments.slice}")
     slice_module = slice_modules["ldm_slice"]
     tracer = Tracer(slice_module, buffers, inverters, {})
-    slice_chains = [tracer.trace(chain)[:2] for chain in range(SLICE_CHAINS)]
+    slice_traces = [tracer.trace(chain) for chain in range(SLICE_CHAINS)]
+    slice_chains = [(length, parity) for length, parity, _ in slice_traces]
     flops = scan_flops(slice_module)
     verdict.figure(f"slice: {sum(length for length, _ in slice_chains)} of {flops} scan flops on its "
                    f"{SLICE_CHAINS} chains", True)
+    off_chain_flops(verdict, "slice", slice_module, flop_cells, [path for _, _, path in slice_traces])
     simulate(verdict, "slice", None, SLICE_CHAINS, [arguments.slice, models],
              [length for length, _ in slice_chains], [parity for _, parity in slice_chains])
 
@@ -245,6 +283,7 @@ def check(verdict):
     flops = scan_flops(top_module)
     on_chains = sum(sum(1 for element in path if not isinstance(element, tuple)) for _, _, path in top_chains)
     verdict.figure(f"top: {on_chains} of its own {flops} scan flops on the {TOP_CHAINS} chains", True)
+    off_chain_flops(verdict, "top", top_module, flop_cells, [path for _, _, path in top_chains])
     simulate(verdict, "top", "TOP", TOP_CHAINS, [arguments.top, arguments.slice, models],
              [length for length, _, _ in top_chains], [parity for _, parity, _ in top_chains])
 
