@@ -203,10 +203,19 @@ vectors-check:
 ci: model-test vectors-check slice-function top-function slice-gate slice-check slice-early top-early-synth
 
 # Every level from its sources to GDS and through sign-off, the slice first, then the project's
-# own checks. It takes hours, and runs outside CI.
-signoff: slice-signoff
-	$(MAKE) slice-views
-	$(MAKE) top-signoff
-	$(MAKE) own-checks
+# own checks, the hand-off views and the cell counts. It takes hours, and runs outside CI. Each
+# step runs even when an earlier one failed, as long as its inputs exist, and the target fails
+# at the end if any did.
+SIGNOFF_STEPS := slice-signoff slice-views top-signoff own-checks handoff cell-kinds
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff"
 
 -include flow/checks.mk
+-include flow/handoff.mk
+-include flow/cell_kinds.mk

@@ -2,77 +2,356 @@ Integration notes
 =================
 
 These notes are for the team that places madocite-ldm in the switch. The
-block is ``ldm_top``, a hard macro of about 3,980 by 2,460 um with four
+block is ``ldm_top``, a hard macro of 3,979.68 by 2,458.28 um with four
 copies of the hardened ``ldm_slice`` inside. Its ports, packet formats and
-reset rules are in the interface document.
+reset rules are specified in *Interface of madocite-ldm*. The views that go
+with it are built by ``make handoff`` into ``build/handoff`` and are listed
+at the end.
 
 Pins
 ----
 
 Every pin sits on the south edge on Metal2, inside the 700 um spine between
-the slice columns, so the packet processor can abut there. The order, from
-west to east, is:
+the slice columns, so the packet processor can abut there. Each pin is 0.26
+by 1.0 um. The order, from west to east, is:
 
-==========  ==================================================  ========
-Group       Pins                                                Pitch
-==========  ==================================================  ========
-scan        ``scan_in[0]`` to ``scan_in[7]``                    0.96 um
-descriptor  ``desc_side[0..15]``, ``desc_data[0..255]``,        0.96 um
+==========  ==================================================  ========  ====================
+Group       Pins                                                Pitch     x (um)
+==========  ==================================================  ========  ====================
+scan        ``scan_in[0]`` to ``scan_in[7]``                    0.96 um   1,713.60 to 1,720.32
+descriptor  ``desc_side[0..15]``, ``desc_data[0..255]``,        0.96 um   1,721.28 to 1,983.36
             ``desc_valid``, ``desc_ready``
-control     ``rst_n``, ``test_mode``                            0.96 um
-clock       ``clk``, at the middle of the spine                 4.8 um gap
-control     ``scan_en``                                         1.92 um
-result      ``res_ready``, ``res_valid``, ``res_data[0..127]``  1.92 um
-scan        ``scan_out[0]`` to ``scan_out[7]``                  1.92 um
-==========  ==================================================  ========
+control     ``rst_n``, ``test_mode``                            0.96 um   1,984.32, 1,985.28
+clock       ``clk``, at the middle of the spine                 4.8 um    1,990.08
+                                                                gap
+control     ``scan_en``                                         1.92 um   1,994.88
+result      ``res_ready``, ``res_valid``, ``res_data[0..127]``  1.92 um   1,996.80 to 2,244.48
+scan        ``scan_out[0]`` to ``scan_out[7]``                  1.92 um   2,246.40 to 2,259.84
+==========  ==================================================  ========  ====================
 
 The order is written once, in the top's pin script, and the floorplan stage
-stops if a port has no place in it or if the pins leave the spine.
+stops if a port has no place in it or if the pins leave the spine (x from
+1,639.84 to 2,340.16 um). The x positions are pin centers, read from the
+top's abstract that ``make handoff`` wrote from the build of 4c3a9f4.
+
+Where the figures come from
+---------------------------
+
+The measured figures below were taken by ``make handoff`` on the final
+databases of the slice build of commit 53deab4 and the top build of commit
+4c3a9f4, the builds that the sign-off figures in the README come from. These
+are pre-release builds, and the release run will refresh every measured
+figure here. Those builds were made before the scan mode settings described
+under Test, so their trees and placements were repaired with the earlier
+constraints. The clock arrivals do not depend on the mode settings, and they
+were measured with the new constraints.
+
+Each arrival figure is the clock arrival at a register's clock pin with the
+mode's SDC as committed, the ports driven by sg13g2_buf_4, the 5% early and
+late derates, and the extracted parasitics of the final database with their
+capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at
+the fast one). The script is ``flow/handoff/mode.tcl``, one OpenROAD session
+for each level, mode and corner, and its reports are
+``build/handoff/LEVEL/reports/ports_MODE_CORNER.txt``. The mean over all
+registers agrees with sign-off's ``clock_arrival`` figure to the picosecond
+at both corners and both levels (slice 1.662 and 0.716 ns, top 3.465 and
+1.505 ns). Every arrival is the same in ``func`` and ``shift``.
+
+Clock
+-----
+
+``clk`` was timed with an sg13g2_buf_4 driving the pin, which gives it an
+input transition of 0.086 ns at the slow corner and 0.034 ns at the fast
+one. A chip clock with a slower edge adds to the insertion delay inside the
+block. The block's own tree reaches its registers at the arrivals below.
+The flat insertion delay from ``clk`` to the latest register of both levels
+is 3.872 ns (``make check-clock-report`` on the build of 4c3a9f4).
+
+=================================  =========  =========================  =========================
+Registers                          Count      Slow: earliest, latest,    Fast: earliest, latest,
+                                              mean (ns)                  mean (ns)
+=================================  =========  =========================  =========================
+every register of the top          2,266      3.138, 3.810, 3.465        1.374, 1.734, 1.505
+behind ``desc_data``               240        3.139, 3.662, 3.372        1.376, 1.631, 1.480
+behind ``desc_side``               14         3.190, 3.634, 3.433        1.402, 1.613, 1.512
+behind ``desc_valid``              255        3.139, 3.662, 3.376        1.376, 1.631, 1.482
+driving ``desc_ready``             1          3.262, 3.606, 3.434        1.407, 1.555, 1.481
+driving ``res_data``               123        3.247, 3.776, 3.511        1.394, 1.633, 1.516
+driving ``res_valid``              1          3.265, 3.608, 3.437        1.403, 1.551, 1.477
+behind ``res_ready``               139        3.247, 3.776, 3.511        1.394, 1.633, 1.515
+=================================  =========  =========================  =========================
+
+Five ``res_data`` bits (31 to 27) are tied low, and 16 ``desc_data`` bits
+and three ``desc_side`` bits are unused, so they have no register.
+
+From earliest early to latest late, the clock pins of the four configuration
+banks see 3.215 to 3.672 ns at the slow corner and 1.382 to 1.583 ns at the
+fast one, and the four slices' clock pins see 1.858 to 2.120 ns and 0.799 to
+0.906 ns. The slices' pins are earlier than the top's registers because the
+tree inside each slice adds about 1.5 ns behind its pin.
 
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean clock arrival at the block's registers, so the
-neighbor's clock must arrive at about the same time as the block's own
-registers' clock. The figures below are the specification's.
+Budgets count from the mean clock arrival at the block's registers (3.465 ns
+after ``clk`` at the slow corner), so the neighbor's clock must arrive at
+about the same time as the block's own registers' clock. The figures below
+are the specification's.
 
-=============================  ======  ========================================
-Ports                          Budget  Meaning
-=============================  ======  ========================================
-``desc_*`` in                  3.2 ns  the abutting processor's output delay
-``desc_ready`` out             3.2 ns  delay outside the block
-``res_*`` out, ``res_ready``   3.6 ns  the neighbor's input stage lies ahead of
-                                       its capture flops
-other ports, ``func``          3.2 ns
-every port, ``shift``          10 ns   scan shift at 25 MHz
-=============================  ======  ========================================
+=================================================  ===========  ========================================
+Ports                                              Budget       Meaning
+=================================================  ===========  ========================================
+``desc_*`` in                                      3.2 ns       the abutting processor's output delay
+``desc_ready`` out                                 3.2 ns       delay outside the block
+``res_*`` out, ``res_ready``                       3.6 ns       the neighbor's input stage lies ahead of
+                                                                its capture flops
+``rst_n``, ``scan_in``, ``scan_out`` in ``func``   3.2 ns
+``scan_en``, ``test_mode`` in ``func``             held at 0    not timed
+every port but ``test_mode`` in ``shift``          10 ns        scan shift at 25 MHz
+=================================================  ===========  ========================================
 
-Each port was timed with an sg13g2_buf_4 driver and a 10 fF load. Both modes
-use 0.25 ns of setup and 0.05 ns of hold uncertainty and 5% derates, early
-and late, on cells and nets.
+The hold side of every budget is 0 ns outside the block. Each port was timed
+with an sg13g2_buf_4 driver and a 10 fF load. Both modes use 0.25 ns of setup
+and 0.05 ns of hold uncertainty and 5% derates, early and late, on cells and
+nets.
 
 Power
 -----
 
-The top's TopMetal2 straps run east to west over the whole die, and the block
-is fed where they meet its east and west edges. The chip's straps should
-land on those ends. The slices' supply pins are TopMetal1 straps, which the
+The top's grid feeds the slices from above. TopMetal2 straps run east to west
+over the whole die, 10 um wide at a pitch of 60 um for each net. VDD and VSS
+straps alternate, 30 um apart center to center, which leaves 20 um between
+neighbors, well over the 5 um that the kit's TM2.bR asks between wide
+TopMetal2 lines. The block is fed only where these straps meet its east and
+west edges, so its supply pins are the strap ends. The table reads them from
+the top's abstract (``make handoff``, build of 4c3a9f4).
+
+=====  ===============  ==============================  ==========================
+Net    Ends on each     Centers, y (um)                 Shape
+       edge
+=====  ===============  ==============================  ==========================
+VSS    41               26.34 to 2,426.34, every 60     2 by 10 um on TopMetal2
+VDD    40               56.34 to 2,396.34, every 60     2 by 10 um on TopMetal2
+=====  ===============  ==============================  ==========================
+
+The ends sit at x = 0 on the west edge and x = 3,979.68 um on the east edge.
+
+The chip's TopMetal2 straps should land on those ends, at the same height
+and width, on both edges. Below them the top has TopMetal1 straps in the
+spine (4 um wide, 60 um pitch for each net), Metal5 straps over the
+configuration banks (2 um wide, 12 um pitch) and Metal1 rails. The slices'
+supply pins are TopMetal1 straps, described under The slice, which the
 top's TopMetal2 straps join by vias only. The 3% static drop target is split
 as 2.0% inside a slice and 1.0% in the top.
 
 Test
 ----
 
-Scan shift runs at 25 MHz on the functional clock tree with ``scan_en`` and
-``test_mode`` high and ``rst_n`` high. There are eight chains from
-``scan_in[k]`` to ``scan_out[k]``. Chain k runs through the top's own segment
-k (about 290 flops) and then chain k mod 2 of slice k/2 (about 1,630 flops).
-In functional mode ``scan_en`` and ``test_mode`` must be low.
+Every register is a scan flop. There are eight chains from ``scan_in[k]``
+to ``scan_out[k]``. Chain k runs through the top's own segment k (283 flops)
+and then chain k mod 2 of slice k/2 (1,633 flops), so each chain holds 1,916
+flops. The two stages of the reset synchronizer are the only registers off
+the chains, so 2,264 of the top's 2,266 flops and all 3,266 of each slice's
+are on them (``make check-scan-shift`` on the final netlists of 4c3a9f4).
+
+==============  ===============================  ====================================
+Port            ``func``                         ``shift``
+==============  ===============================  ====================================
+``test_mode``   held at 0                        held at 1 for the whole test
+``scan_en``     held at 0                        free, high to shift and low to capture
+``rst_n``       timed, 3.2 ns                    held high, timed at 10 ns
+``scan_in``     timed, 3.2 ns                    timed, 10 ns
+==============  ===============================  ====================================
+
+In the constraints, both test controls are held at 0 by case analysis in
+``func``. In ``shift``, ``test_mode`` is held at 1, and ``scan_en`` is left
+free, so that its fall before a capture edge and its rise after it are timed
+at the 40 ns shift period with the 10 ns budget. ``test_mode`` opens every
+clock gate and bypasses the reset synchronizer, so ``rst_n`` must be held
+high during the test to keep the registers out of reset.
 
 Reset
 -----
 
-``rst_n`` is asserted low for at least two rising edges of ``clk``. The block
-then needs at most 520 cycles to clear its memories before ``desc_ready``
-rises. Beats of a packet begun before the reset are dropped, and the first
-packet after it must start with the first flag set.
+``rst_n`` is asserted low for at least two rising edges of ``clk``. Its
+assertion acts at once. Its release is synchronized in ``ldm_reset_sync``
+(two stages), and the synchronized reset goes to the slices as a timed
+signal. The block then needs at most 520 cycles to clear its memories before
+``desc_ready`` rises. Beats of a packet begun before the reset are dropped,
+and the first packet after it must start with the first flag set.
+
+The slice
+---------
+
+``ldm_slice`` is 1,599.84 by 1,164.24 um and is placed four times in the
+top: ``u_slice0`` south-west in R0, ``u_slice1`` south-east in MY,
+``u_slice2`` north-west in MX and ``u_slice3`` north-east in R180, so that
+every slice's pin edge faces the spine. The figures in this section come
+from its abstract (``build/handoff/ldm_slice/ldm_slice.lef``, written by
+``make handoff`` from the build of 53deab4) and its port reports.
+
+Abstract
+~~~~~~~~
+
+All 497 signal pins are on Metal3 on the east edge, 1.0 by 0.2 um each, from
+y = 209.16 to 955.08 um. From south to north they are:
+
+==========================================================================  ====================  ===========
+Pins                                                                        y (um)                Pitch
+==========================================================================  ====================  ===========
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0..1]``, ``req_valid``     209.16 to 214.20      0.84 um
+                                                                                                  or more
+``req_data[0..357]``                                                        215.46 to 577.08      1.01 um
+``clk``                                                                     582.12, the middle
+``rsp_valid``, ``rsp_data[0..127]``                                         587.16 to 946.68      2.81 um
+``init_done``, ``scan_out[0..1]``                                           949.20 to 955.08      2.94 um
+==========================================================================  ====================  ===========
+
+The supply pins are the slice's own TopMetal1 straps. They run north to
+south, 4 um wide and 1,149.56 um long, 26 for VDD with centers at
+x = 50.28 + 60k um and 27 for VSS at x = 20.28 + 60k um. The abstract blocks
+Metal1 to TopMetal1 over the whole core, from (5.28, 7.34) to
+(1,599.84, 1,156.90) um, with one rectangle a layer. TopMetal2 is free, so
+the top's straps cross the slice there and drop onto the supply pins. The
+top routes no signal over a slice.
+
+Budgets
+~~~~~~~
+
+Every slice port has a budget outside the slice, set in the slice's SDC, and
+a budget inside it. Both count from the mean clock arrival at the slice's
+registers, and the sign-off configuration holds the SDC to the same figures.
+
+==============================================  ===============  =============  ========  =============  =========
+Ports                                           Bits             ``func``       ``func``  ``shift``      ``shift``
+                                                                 outside,       inside    outside,       inside
+                                                                 max and min              max and min
+==============================================  ===============  =============  ========  =============  =========
+``req_valid``, ``req_data``                     359 in           4.3, 0.1 ns    3.3 ns    10.0, 0.1 ns   29.05 ns
+``rsp_valid``, ``rsp_data``, ``init_done``      130 out          4.3, 0.1 ns    3.3 ns    10.0, 0.1 ns   29.05 ns
+``rst_n``                                       1 in             4.3, 0.1 ns    3.3 ns    10.0, 0.1 ns   29.05 ns
+``scan_in``, ``scan_out``                       2 in, 2 out      4.3, 0.1 ns    3.3 ns    10.0, 0.1 ns   29.05 ns
+``scan_en``                                     1 in             held at 0      none      10.0, 0.1 ns   29.05 ns
+``test_mode``                                   1 in             held at 0      none      held at 1      none
+==============================================  ===============  =============  ========  =============  =========
+
+The ``func`` figures come from the Budgets section of the design plan. A path that crosses the
+boundary has one register in the top and one in a slice, and its 8.57 ns
+period is shared as 4.3 ns outside the slice, 3.3 ns inside it, 0.25 ns of
+setup uncertainty and 0.7 ns for the difference between the two registers'
+clocks, 8.55 ns in all. The slice's own sign-off sees only the 4.3 ns in its
+SDC, so it allows 8.57 - 0.25 - 4.3 = 4.02 ns inside. The last 0.7 ns of
+that is the clock difference, which only the flat timing of both levels
+checks. In ``shift`` the same sum over the 40 ns period gives
+40 - 10.0 - 0.25 - 0.7 = 29.05 ns inside. The minimum of 0.1 ns outside
+means that data launched by a top register must reach a slice input, and
+data leaving a slice must stay unchanged at the top's register, for 0.1 ns
+past the mean clock arrival of the other side. This is the hold margin that
+the slice boundary keeps for the top's hold buffers.
+
+Clock latency at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the arrivals from the slice's ``clk`` pin to the registers and
+clock gates that each port group reaches through logic alone, as the slice
+was signed off. The first row is the mean that the budgets count from.
+
+===============================  ====================  ======================  ======================
+Port group                       Registers             Slow: earliest,         Fast: earliest,
+                                                       latest, mean (ns)       latest, mean (ns)
+===============================  ====================  ======================  ======================
+every register of the slice      3,266                 1.423, 1.975, 1.662     0.609, 0.860, 0.716
+``req_data``                     358                   1.584, 1.789, 1.686     0.676, 0.775, 0.724
+``req_valid``                    1                     1.787, 1.975, 1.881     0.778, 0.860, 0.819
+``req_valid``                    1 clock gate          0.911, 1.007, 0.959     0.391, 0.432, 0.411
+``rsp_data``                     123                   1.530, 1.709, 1.618     0.655, 0.741, 0.697
+``rsp_valid``                    1                     1.780, 1.967, 1.873     0.773, 0.854, 0.813
+``init_done``                    1                     1.762, 1.947, 1.855     0.768, 0.848, 0.808
+``rst_n``                        1,606                 1.509, 1.975, 1.695     0.645, 0.860, 0.732
+``rst_n``                        10 clock gates        0.735, 1.052, 0.953     0.310, 0.448, 0.407
+``scan_en``                      3,266                 1.423, 1.975, 1.662     0.609, 0.860, 0.716
+``scan_en``, ``test_mode``       15 clock gates        0.595, 1.052, 0.888     0.247, 0.448, 0.378
+``scan_in``                      2                     1.523, 1.765, 1.642     0.660, 0.757, 0.708
+``scan_out``                     2                     1.508, 1.667, 1.587     0.651, 0.720, 0.685
+===============================  ====================  ======================  ======================
+
+The mean arrivals of the request and result registers lie within 0.22 ns of
+the mean of all registers at the slow corner. A register clocked later than
+the mean gains that time for setup on an input and loses it on an output, and
+the reverse for hold. So the ``rsp_valid`` and ``init_done`` registers, about
+0.2 ns late, take it from their inside budget, and ``req_valid``'s register,
+0.22 ns late, takes it from its hold margin. The clock gates sit about
+0.8 ns ahead of the registers, because they drive the subtrees below them.
+Bits 31 to 27 of ``rsp_data`` are tied low and have no register.
+
+In its own sign-off the slice's ``clk`` is driven by an sg13g2_buf_4, which
+gives a transition of 0.196 ns at the pin at the slow corner and 0.073 ns at
+the fast one. In the top the tap buffers give 0.065 to 0.067 ns at the slow
+corner and 0.027 to 0.028 ns at the fast one, so the tree behind the pin is
+faster there. The top's clock-tree stage measures it with a buffer as strong
+as its taps (``flow/top/slice_insertion.tcl``) and finds a mean of 1.468 ns
+at the slow corner and 0.674 ns at the fast one, with nominal parasitics,
+about 0.2 ns less than in the table.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the final databases as they are. It
+never rebuilds a database, and it fails when a database or any other input
+is missing, or when a view comes out empty. Each view is rewritten when the
+content of its inputs changes. The whole target takes about 70 s with two
+OpenROAD sessions of two threads at a time (``make -j2 handoff``).
+
+=====================  =================================  ============================================
+View                   Files                              Made
+=====================  =================================  ============================================
+layout                 ``ldm_top/ldm_top.gds``            the top's streamed GDS, with the slices' GDS
+                                                          in it
+abstract               ``ldm_slice/ldm_slice.lef``,       ``write_abstract_lef`` with the occupied
+                       ``ldm_top/ldm_top.lef``            layers blocked
+timing model           ``LEVEL_slow.lib``,                ``write_timing_model``, one corner a session
+                       ``LEVEL_typ.lib``,
+                       ``LEVEL_fast.lib``
+parasitics             ``LEVEL_slow.spef``,               the level's extraction, capacitance times
+                       ``LEVEL_typ.spef``,                1.12, 1.0 and 0.88
+                       ``LEVEL_fast.spef``
+netlist                ``ldm_slice/ldm_slice.v``,         ``ldm_top.v`` holds module ``ldm_slice`` and
+                       ``ldm_top/ldm_top.v``              then ``ldm_top``
+constraints            ``LEVEL.func.sdc``,                the committed SDC, resolved at the slow
+                       ``LEVEL.shift.sdc``                corner
+=====================  =================================  ============================================
+
+The corners are those of sign-off:
+
+======  ===========================================  ===================================  ===========
+Corner  Standard cells                               SRAMs                                Capacitance
+======  ===========================================  ===================================  ===========
+slow    ``sg13g2_stdcell_slow_1p08V_125C``           ``slow_1p08V_125C``                  x 1.12
+typ     ``sg13g2_stdcell_typ_1p20V_25C``             ``typ_1p20V_25C``                    x 1.0
+fast    ``sg13g2_stdcell_fast_1p32V_m40C``           ``fast_1p32V_m55C``                  x 0.88
+======  ===========================================  ===================================  ===========
+
+A timing model holds one corner only, because a session with several corners
+gives every model the slow clock-to-output. It is written from the
+functional SDC with the driving cells ignored, since the chip adds its own
+drivers and the model would otherwise count them into every arc. The test
+controls stay free in the model, so it keeps the scan arcs that the chip's
+shift mode times. The top's model reads each slice by the slice's model of
+the same corner. The slice's models in the hand-off use the corner's scaled
+parasitics, and the ones that the top was built and signed off with use the
+nominal ones, so their arcs differ by a few tens of picoseconds at the slow
+corner (``rsp_valid`` clock-to-output 2.468 against 2.437 ns at the middle
+of its table).
+
+The SDC files are the committed constraints read on the final database with
+the slow corner's parasitics and written back by OpenSTA. They need nothing
+else to be sourced, and they name the budgets' reference as
+``-reference_pin``, the register clock pin that is nearest the mean arrival.
+We read the slice's functional file back once in OpenROAD, on the final
+database with the slow parasitics, and it gave the same worst setup and hold
+slack as the committed SDC. That check is not part of the target.
+
+The flat netlist links in OpenSTA against the kit's cells and SRAMs alone,
+with all four slices defined and 440,769 leaf instances, filler and antenna
+cells included. For flat timing, read ``ldm_top_CORNER.spef`` for the top
+and ``ldm_slice_CORNER.spef`` under each ``u_sliceN`` instance.
