@@ -30,8 +30,9 @@ partition  ``ldm_slice``  ``u_slice0..3``   4 x RM_IHPSG13_1P_512x64 (state)    
 The slice is hardened once and placed four times. Its only parameter is
 ``PROFILES``, the number of threshold profiles. It is set by its default in
 ``ldm_pkg``, because a hardened block is instantiated with no override. Both
-levels have the modes ``func`` (8.57 ns) and ``shift`` (scan shift at 40 ns
-on the same tree, with ``scan_en`` and ``test_mode`` held at 1).
+levels have the modes ``func`` (8.57 ns, with ``scan_en`` and ``test_mode``
+held at 0) and ``shift`` (scan test at 40 ns on the same tree, with
+``test_mode`` held at 1 and ``scan_en`` free).
 
 Pipeline
 --------
@@ -180,7 +181,9 @@ Instance        Place       Orientation
 ==============  ==========  ===========
 
 The mirroring puts every slice's ports on the spine. The channel between the
-south and north slice of a column is 50 um and holds nothing. The spine holds
+south and north slice of a column is 50.4 um, 50 um rounded up to the 0.42 um
+Metal3 track grid, and holds nothing. The north slices are mirrored, so their
+Metal3 pins stay on the top's tracks only with their origins on that grid. The spine holds
 all of the top's logic and SRAMs. The slice's ports fill the whole band
 between its SRAM rows, and two banks of 417 um cannot stand side by side in a
 700 um spine, so each configuration bank stands against its slice beside one
@@ -232,6 +235,17 @@ south band is clocked from the south branch, after the first split, and never
 from the root. SRAM clock pins are balanced to the registers, without
 deliberate skew.
 
+Inside the slice the tree builder makes one tree a clock gate, and balances
+the gated trees against each other only coarsely. Its delay estimate used the
+platform's mean wire resistance, while the routed clock wires ran higher, so
+the gated trees came out up to 0.18 ns faster after routing than the delay
+chains of the SRAMs and the ungated registers (slice spread 0.277 ns at the
+tree, 0.384 ns at sign-off). The slice's clock nets are therefore routed on
+Metal4 and Metal5 and the tree is built against Metal4's resistance. After the
+tree, a leaf balance puts one buffer in front of the registers of any clock
+net whose edge comes more than 0.1 ns ahead of the latest net, for up to three
+rounds.
+
 We measure skew as the latest late arrival minus the earliest early arrival
 over every flop and SRAM clock pin of both levels, at the slow corner with the
 5% derate, crediting only the root that all sinks share. With a spread S,
@@ -252,11 +266,30 @@ clears its banks and every slice clears its state SRAMs, one word a cycle for
 ``init_done`` are done. A slice ignores ``req_valid`` while ``init_done`` is
 low, so a request can never meet the clear on the SRAM port.
 
+The test controls are treated differently in the two modes. ``func`` holds
+``scan_en`` and ``test_mode`` at 0, since a working chip never drives them.
+``shift`` holds ``test_mode`` at 1 for the whole test and leaves ``scan_en``
+free, so its fall before a capture edge and its rise after it are timed at the
+40 ns test clock, with the 10 ns port budget of that mode. We test at the
+shift clock and not at speed, so ``scan_en`` needs no distribution with a
+budget inside 8.57 ns. The flow reads the ``func`` constraints with both
+controls free (it sets ``::test_controls_free``), so that placement and
+repair see and mend the shift paths too, and the slice's timing models keep
+their scan arcs for the top's ``shift`` mode.
+
 The slices gate the clock of their profile registers and wide pipeline
 registers through ``ldm_clock_gate`` (sg13g2_slgcp_1, test enable from
 ``scan_en`` or ``test_mode``). Every register is a scan flop. Each slice has
 two chains of about 1,700 flops. Top-level chain k runs through the top's own
 segment k and then slice k/2's chain k mod 2, about 2,000 flops a chain.
+
+Every register is on a chain except the two stages of the reset synchronizer,
+``u_reset_sync.stages[0]`` and ``u_reset_sync.stages[1]``. ``rst_n`` clears
+them directly, and in test mode the bypass leaves their output unused, so
+scan could neither set nor observe any other logic through them. They are
+still scan flops, with the scan data input tied to their own D, so
+``scan_en`` leaves the synchronizer working as before. The scan shift check
+names every register that is off the chains and fails on any other.
 
 Budgets
 -------

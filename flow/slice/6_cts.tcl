@@ -6,6 +6,7 @@ source flow/common/timing_report.tcl
 
 set out $::env(SLICE_BUILD)
 read_db $out/5_place.odb
+set ::test_controls_free 1
 read_sdc $::env(SLICE_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -13,7 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Clock tree. The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8
-# sinks or fewer.
+# sinks or fewer. Clock nets are routed on the upper layers, and the tree is built against
+# their resistance rather than the platform's mean.
+set_wire_rc -clock -layer [lindex $::env(SLICE_CLOCK_LAYERS) 0]
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(SLICE_CTS_CLUSTER_SIZE) \
@@ -60,6 +63,66 @@ foreach net [$block getNets] {
   puts "clock net [$net getName]: [llength $loads] loads split into $groups groups"
 }
 detailed_placement
+
+# Leaf balance. The tree builder balances the gated branches against each other only coarsely,
+# and it hangs some registers on inner buffers. Registers whose clock net sees the edge well
+# ahead of the latest ones get a buffer in front of them, for a few rounds.
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && \
+        ![string match *lgcp* [$master getName]]))} {
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+set padded 0
+for {set round 0} {$round < $::env(SLICE_CLOCK_PAD_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set groups {}
+  set latest 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pins [register_clock_pins $net]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set late [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set latest [expr {max($latest, $late)}]
+    lappend groups [list $net $pins $late]
+  }
+  set early [lmap group $groups {
+    if {[lindex $group 2] >= $latest - $::env(SLICE_CLOCK_WINDOW)} continue
+    set group
+  }]
+  puts [format "leaf balance round %d: latest %.3f ns, %d of %d nets early" $round $latest [llength $early] [llength $groups]]
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach group $early {
+    lassign $group net pins
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -buffer_cell $::env(SLICE_CLOCK_PAD_BUFFER) -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkpad_$padded -net_name clkpad_$padded
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr padded
+  }
+  detailed_placement
+}
 
 # Port budgets now count from the registers' mean arrival, so the SDC is read again with the
 # tree in place

@@ -5,6 +5,7 @@ source flow/common/timing_report.tcl
 set out $::env(SLICE_BUILD)
 read_db $out/6_cts.odb
 set ::clock_tree_built 1
+set ::test_controls_free 1
 read_sdc $::env(SLICE_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -45,7 +46,8 @@ check_placement -verbose
 
 # Global routing. The adjustments hold back part of each layer for the detailed router, most
 # on Metal2 where the cells' pins crowd it.
-set_routing_layers -signal $::env(SLICE_MIN_LAYER)-$::env(SLICE_MAX_LAYER)
+set_routing_layers -signal $::env(SLICE_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
+  -clock [join $::env(SLICE_CLOCK_LAYERS) -]
 foreach {layer adjustment} $::env(SLICE_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -9,6 +9,7 @@ source flow/common/electrical_repair.tcl
 set out $::env(SLICE_BUILD)
 read_db $out/8_finish.odb
 set ::clock_tree_built 1
+set ::test_controls_free 1
 read_sdc $::env(SLICE_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -114,7 +115,8 @@ if {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || $hold < $::env(SLICE_ECO_HOLD_MAR
     }
   }
   puts "eco: $rerouted nets routed again"
-  set_routing_layers -signal $::env(SLICE_MIN_LAYER)-$::env(SLICE_MAX_LAYER)
+  set_routing_layers -signal $::env(SLICE_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
+    -clock [join $::env(SLICE_CLOCK_LAYERS) -]
   foreach {layer adjustment} $::env(SLICE_ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
