@@ -78,9 +78,11 @@ TOP_PLACE_DENSITY := 0.60
 TOP_CELL_PAD := 1
 TOP_SETUP_MARGIN := 0.1
 TOP_MAX_SLEW := 1.5
-export TOP_PLACE_DENSITY TOP_CELL_PAD TOP_SETUP_MARGIN TOP_MAX_SLEW
+TOP_SRAM_PIN_SLEW := 0.35
+TOP_SRAM_PIN_BUFFER := sg13g2_buf_4
+export TOP_PLACE_DENSITY TOP_CELL_PAD TOP_SETUP_MARGIN TOP_MAX_SLEW TOP_SRAM_PIN_SLEW TOP_SRAM_PIN_BUFFER
 TOP_PLACE_SETTINGS := TOP_CORNERS TOP_MACRO_LIBS_SLOW TOP_PLACE_DENSITY TOP_CELL_PAD TOP_SETUP_MARGIN \
-  TOP_MAX_SLEW TOP_SCAN_CHAINS DONT_USE_CELLS
+  TOP_MAX_SLEW TOP_SRAM_PIN_SLEW TOP_SRAM_PIN_BUFFER TOP_SCAN_CHAINS DONT_USE_CELLS
 
 # Back end from the clock tree on: both corners, on this many threads
 TOP_THREADS := 8
@@ -106,7 +108,7 @@ TOP_SLEW_MARGIN := 20
 TOP_SLICE_INSERTION := $(TOP_BUILD)/slice_insertion.txt
 export TOP_CLOCK_BUFFER TOP_CLOCK_ROOT_BUFFERS TOP_CLOCK_BRANCH_BUFFERS TOP_CLOCK_ARM_BUFFERS TOP_CLOCK_SOUTH_GROUPS \
   TOP_CLOCK_DELAY_CELLS TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_BUFFER_DISTANCE \
-  TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_SLICE_INSERTION
+  TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_SRAM_PIN_SLEW TOP_SRAM_PIN_BUFFER TOP_SLICE_INSERTION
 TOP_CTS_SETTINGS := TOP_BACK_CORNERS TOP_MACRO_LIBS_SLOW TOP_MACRO_LIBS_FAST TOP_CLOCK_BUFFER \
   TOP_CLOCK_ROOT_BUFFERS TOP_CLOCK_BRANCH_BUFFERS TOP_CLOCK_ARM_BUFFERS TOP_CLOCK_SOUTH_GROUPS TOP_CLOCK_DELAY_CELLS \
   TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_BUFFER_DISTANCE TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
@@ -116,7 +118,7 @@ TOP_CTS_SETTINGS := TOP_BACK_CORNERS TOP_MACRO_LIBS_SLOW TOP_MACRO_LIBS_FAST TOP
 # layer, most on Metal2, where the cells' pins crowd it.
 TOP_ROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
 TOP_DIODE_CELL := sg13g2_antennanp
-TOP_ANTENNA_MARGIN := 30
+TOP_ANTENNA_MARGIN := 40
 TOP_ROUTE_ITERATIONS := 64
 TOP_CONGESTION_ITERATIONS := 100
 export TOP_ROUTE_ADJUSTMENTS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS TOP_CONGESTION_ITERATIONS
@@ -128,16 +130,17 @@ TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_FILL_CELLS
 TOP_FINISH_SETTINGS := TOP_FILL_CELLS
 
-# ECO: the last repair reaches for these margins over sign-off's corner capacitance. Hold gets
-# none, since every hold buffer's route risks an open at a slice pin (see the ECO's own check).
+# ECO: the last repair reaches for these margins over sign-off's corner capacitance. Hold keeps
+# 20 ps for the difference between the ECO's extraction and the wires that its own incremental
+# route leaves.
 TOP_ECO_SETUP_MARGIN := 0.05
-TOP_ECO_HOLD_MARGIN := 0.0
+TOP_ECO_HOLD_MARGIN := 0.02
 TOP_SPEF_FACTORS := slow 1.12 fast 0.88
 export TOP_SPEF_FACTORS
 TOP_ANTENNA_BUFFER := sg13g2_buf_8
 export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ANTENNA_BUFFER
 TOP_ECO_SETTINGS := TOP_BACK_CORNERS TOP_MIN_LAYER TOP_MAX_LAYER TOP_ROUTE_ADJUSTMENTS TOP_ECO_SETUP_MARGIN \
-  TOP_ECO_HOLD_MARGIN TOP_SPEF_FACTORS TOP_SLEW_MARGIN TOP_FILL_CELLS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS \
+  TOP_ECO_HOLD_MARGIN TOP_SPEF_FACTORS TOP_SLEW_MARGIN TOP_SRAM_PIN_SLEW TOP_FILL_CELLS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS \
   TOP_ANTENNA_BUFFER DONT_USE_CELLS
 
 # Layout: the kit's cells, the routed slice and the configuration SRAM. The SRAM layouts have
@@ -184,7 +187,8 @@ $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/4_pdn.sha
 $(TOP_BUILD)/5_place.sha: $(TOP_BUILD)/4_pdn.odb $(TOP_SLICE_LIB_SLOW) FORCE
 	@$(call stamp,$(TOP_PLACE_SETTINGS)) $@ $< $(TOP_SLICE_LIB_SLOW) $(TOP_SDC_FUNC) \
 	  flow/top/5_place.tcl flow/top/scan_chains.tcl flow/top/register_loads.tcl \
-	  flow/common/liberty.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+	  flow/common/liberty.tcl flow/common/timing_report.tcl flow/common/electrical_repair.tcl \
+	  $(PLATFORM_DIR)/setRC.tcl
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.sha
 	$(RUN) $(TOP_BUILD)/logs/5_place.log $(TOP_ENV) $(OPENROAD) flow/top/5_place.tcl
@@ -197,17 +201,18 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 
 # Mean clock arrival behind a slice's clock pin, from the routed slice, one corner a session
-$(TOP_SLICE_INSERTION): $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef $(SLICE_SDC_FUNC) \
+$(TOP_SLICE_INSERTION): $(SLICE_BUILD)/final.v $(SLICE_VIEWS)/ldm_slice_slow.spef $(SLICE_VIEWS)/ldm_slice_fast.spef \
+  $(SLICE_SDC_FUNC) \
   flow/top/slice_insertion.tcl | $(TOP_BUILD)
 	rm -f $@.slow $@.fast
 	$(RUN) $(TOP_BUILD)/logs/slice_insertion.log env INSERTION_CORNER=slow INSERTION_FILE=$@.slow \
 	  INSERTION_STDCELL_LIB=$(STDCELL_LIB_SLOW) INSERTION_MACRO_LIBS='$(SLICE_MACRO_LIBS_SLOW)' \
-	  INSERTION_NETLIST=$(SLICE_BUILD)/final.v INSERTION_SPEF=$(SLICE_BUILD)/final.spef \
+	  INSERTION_NETLIST=$(SLICE_BUILD)/final.v INSERTION_SPEF=$(SLICE_VIEWS)/ldm_slice_slow.spef \
 	  INSERTION_SDC=$(SLICE_SDC_FUNC) INSERTION_DRIVER=$(TOP_CLOCK_BUFFER) \
 	  sta -no_init -no_splash -exit flow/top/slice_insertion.tcl
 	$(RUN) $(TOP_BUILD)/logs/slice_insertion_fast.log env INSERTION_CORNER=fast INSERTION_FILE=$@.fast \
 	  INSERTION_STDCELL_LIB=$(STDCELL_LIB_FAST) INSERTION_MACRO_LIBS='$(SLICE_MACRO_LIBS_FAST)' \
-	  INSERTION_NETLIST=$(SLICE_BUILD)/final.v INSERTION_SPEF=$(SLICE_BUILD)/final.spef \
+	  INSERTION_NETLIST=$(SLICE_BUILD)/final.v INSERTION_SPEF=$(SLICE_VIEWS)/ldm_slice_fast.spef \
 	  INSERTION_SDC=$(SLICE_SDC_FUNC) INSERTION_DRIVER=$(TOP_CLOCK_BUFFER) \
 	  sta -no_init -no_splash -exit flow/top/slice_insertion.tcl
 	cat $@.slow $@.fast >$@
@@ -217,7 +222,8 @@ $(TOP_BUILD)/6_cts.sha: $(TOP_BUILD)/5_place.odb $(TOP_SLICE_INSERTION) $(TOP_MA
   $(TOP_MACRO_LIBS_FAST) FORCE
 	@$(call stamp,$(TOP_CTS_SETTINGS)) $@ $< $(TOP_SLICE_INSERTION) $(TOP_MACRO_LIBS_SLOW) \
 	  $(TOP_MACRO_LIBS_FAST) $(TOP_SDC_FUNC) flow/top/6_cts.tcl flow/common/liberty.tcl \
-	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl flow/common/electrical_repair.tcl \
+	  $(PLATFORM_DIR)/setRC.tcl
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.sha
 	$(RUN) $(TOP_BUILD)/logs/6_cts.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/6_cts.tcl
@@ -300,7 +306,7 @@ clean-top:
 # layer that the slice uses, and each timing model is written in a session of its own corner.
 
 SLICE_VIEW_SOURCE := $(SLICE_BUILD)/final.odb
-SLICE_VIEW_ENV = env SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) SLICE_VIEW_SPEF=$(SLICE_BUILD)/final.spef \
+SLICE_VIEW_ENV = env SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
   SLICE_VIEW_SDC=$(SLICE_SDC_FUNC) \
   MACRO_LIBS_SLOW='$(SLICE_MACRO_LIBS_SLOW)' MACRO_LIBS_FAST='$(SLICE_MACRO_LIBS_FAST)' \
   MACRO_LIBS_TYP='$(foreach macro,$(SLICE_MACROS),$(call macro_lib_typ,$(macro)))'
@@ -312,10 +318,18 @@ $(SLICE_VIEWS)/ldm_slice.lef: $(SLICE_VIEW_SOURCE) flow/top/slice_views.tcl | $(
 	$(RUN) $(SLICE_VIEWS)/logs/ldm_slice_lef.log $(SLICE_VIEW_ENV) SLICE_VIEW=lef \
 	  SLICE_VIEW_FILE=$@ $(OPENROAD) flow/top/slice_views.tcl
 
-$(SLICE_VIEWS)/ldm_slice_%.lib: $(SLICE_VIEW_SOURCE) $(SLICE_SDC_FUNC) flow/top/slice_views.tcl \
-  $(SLICE_MACRO_LIBS_SLOW) $(SLICE_MACRO_LIBS_FAST) | $(SLICE_VIEWS)
+# Each corner's parasitics are scaled as sign-off scales its own extraction
+SLICE_VIEW_FACTOR_slow := 1.12
+SLICE_VIEW_FACTOR_typ := 1.0
+SLICE_VIEW_FACTOR_fast := 0.88
+
+$(SLICE_VIEWS)/ldm_slice_%.spef: $(SLICE_BUILD)/final.spef flow/common/spef_scale.py | $(SLICE_VIEWS)
+	python3 flow/common/spef_scale.py $< $(SLICE_VIEW_FACTOR_$*) $@
+
+$(SLICE_VIEWS)/ldm_slice_%.lib: $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS)/ldm_slice_%.spef $(SLICE_SDC_FUNC) \
+  flow/top/slice_views.tcl $(SLICE_MACRO_LIBS_SLOW) $(SLICE_MACRO_LIBS_FAST) | $(SLICE_VIEWS)
 	$(RUN) $(SLICE_VIEWS)/logs/ldm_slice_$*.log $(SLICE_VIEW_ENV) SLICE_VIEW=$* \
-	  SLICE_VIEW_FILE=$@ $(OPENROAD) flow/top/slice_views.tcl
+	  SLICE_VIEW_SPEF=$(SLICE_VIEWS)/ldm_slice_$*.spef SLICE_VIEW_FILE=$@ $(OPENROAD) flow/top/slice_views.tcl
 
 slice-views: $(SLICE_VIEWS)/ldm_slice.lef $(SLICE_VIEWS)/ldm_slice_slow.lib \
   $(SLICE_VIEWS)/ldm_slice_typ.lib $(SLICE_VIEWS)/ldm_slice_fast.lib

@@ -57,3 +57,39 @@ proc repair_electrical {buffer_cell} {
   }
   puts "electrical repair: $mended pins mended"
 }
+
+# A weak gate in front of an SRAM pin passes a slow input edge on, and it may have no larger
+# size, so repair_design leaves the pin over its limit. Such pins get a buffer beside them,
+# ahead of routing. Parasitics must be estimated first.
+proc buffer_slow_sram_pins {limit buffer_cell} {
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![get_property $pin is_clock]} {
+        dict lappend nets [$net getName] $pin
+      }
+    }
+    dict for {net pins} $nets {
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      if {$slew <= $limit} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_buffer_$index -net_name sram_net_$index
+      puts [format "sram pin buffer: %s at %.3f ns" [get_full_name [lindex $pins 0]] $slew]
+      incr index
+    }
+  }
+  puts "sram pin buffers: $index"
+}

@@ -3,9 +3,12 @@ source flow/common/liberty.tcl
 source flow/common/timing_report.tcl
 source flow/top/scan_chains.tcl
 source flow/top/register_loads.tcl
+source flow/common/electrical_repair.tcl
 
 set out $::env(TOP_BUILD)
 read_db $out/4_pdn.odb
+# Test controls free, so scan paths are repaired too
+set ::test_controls_free 1
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
@@ -33,6 +36,8 @@ buffer_ports
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+buffer_slow_sram_pins $::env(TOP_SRAM_PIN_SLEW) $::env(TOP_SRAM_PIN_BUFFER)
 detailed_placement
 optimize_mirroring
 

@@ -3,9 +3,11 @@
 source flow/common/liberty.tcl
 source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
+source flow/common/electrical_repair.tcl
 
 set out $::env(TOP_BUILD)
 read_db $out/5_place.odb
+set ::test_controls_free 1
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
@@ -334,6 +336,8 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 # corner has more wire capacitance than our estimate, so slew is repaired with a margin, and hold
 # once more after it.
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
+estimate_parasitics -placement
+buffer_slow_sram_pins $::env(TOP_SRAM_PIN_SLEW) $::env(TOP_SRAM_PIN_BUFFER)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

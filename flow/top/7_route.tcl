@@ -6,6 +6,7 @@ source flow/common/timing_report.tcl
 set out $::env(TOP_BUILD)
 read_db $out/6_cts.odb
 set ::clock_tree_built 1
+set ::test_controls_free 1
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -9,6 +9,7 @@ source flow/common/electrical_repair.tcl
 set out $::env(TOP_BUILD)
 read_db $out/8_finish.odb
 set ::clock_tree_built 1
+set ::test_controls_free 1
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -85,16 +86,27 @@ set_dont_touch [get_nets $port_nets]
 
 remove_fillers
 global_route -start_incremental
-# Slew and capacitance misses are mended by sizing up the driver. Buffers that insert_buffer
-# put beside bank 2's enable pins, or beside their sg13g2_o21ai_1 drivers, which have no larger
-# size, were left unrouted by the incremental router, so those slew misses stay.
-foreach check {max_capacitance max_slew} {
-  foreach name [electrical_violators $check] {
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "output"} {
-      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+# Slew and capacitance misses are mended by sizing up the driver. A driver with no larger size,
+# such as an sg13g2_o21ai_1 in front of an SRAM pin, passes on a slow input edge, so the cells
+# that drive its slow inputs are sized up instead, for a few rounds.
+for {set round 0} {$round < 3} {incr round} {
+  foreach check {max_capacitance max_slew} {
+    foreach name [electrical_violators $check] {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[size_up $cell]} {
+        continue
+      }
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $input slew_max] > $::env(TOP_SRAM_PIN_SLEW)} {
+          size_up [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] \
+            -filter "direction == output"]]
+        }
+      }
     }
-    size_up [get_cells -of_objects $pin]
   }
 }
 # Setup is repaired by sizing alone. Rebuffering the scan_en tree tried to join a port net
