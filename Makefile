@@ -84,14 +84,16 @@ $(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/5_place.sha
 
 $(SLICE_BUILD)/6_cts.sha: $(SLICE_BUILD)/5_place.odb $(SLICE_KIT_LIBS) FORCE
 	@$(call stamp,$(SLICE_CTS_SETTINGS)) $@ $< flow/slice/6_cts.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
-	  flow/common/liberty.tcl flow/common/clock_report.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+	  flow/common/liberty.tcl flow/common/clock_report.tcl flow/common/timing_report.tcl \
+	  flow/common/electrical_repair.tcl $(PLATFORM_DIR)/setRC.tcl
 
 $(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/6_cts.sha
 	$(RUN) $(SLICE_BUILD)/logs/6_cts.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/6_cts.tcl
 
 $(SLICE_BUILD)/7_route.sha: $(SLICE_BUILD)/6_cts.odb $(SLICE_KIT_LIBS) FORCE
 	@$(call stamp,$(SLICE_ROUTE_SETTINGS)) $@ $< flow/slice/7_route.tcl $(SLICE_SDC_FUNC) $(SLICE_KIT_LIBS) \
-	  flow/common/liberty.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+	  flow/common/liberty.tcl flow/common/timing_report.tcl flow/common/electrical_repair.tcl \
+	  $(PLATFORM_DIR)/setRC.tcl
 
 $(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/7_route.sha
 	$(RUN) $(SLICE_BUILD)/logs/7_route.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/7_route.tcl

@@ -123,7 +123,8 @@ TOP_ROUTE_ITERATIONS := 64
 TOP_CONGESTION_ITERATIONS := 100
 export TOP_ROUTE_ADJUSTMENTS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS TOP_CONGESTION_ITERATIONS
 TOP_ROUTE_SETTINGS := TOP_BACK_CORNERS TOP_MIN_LAYER TOP_MAX_LAYER TOP_ROUTE_ADJUSTMENTS TOP_DIODE_CELL \
-  TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS TOP_CONGESTION_ITERATIONS TOP_HOLD_MARGIN DONT_USE_CELLS
+  TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS TOP_CONGESTION_ITERATIONS TOP_HOLD_MARGIN TOP_SRAM_PIN_SLEW TOP_SRAM_PIN_BUFFER \
+  DONT_USE_CELLS
 
 # Finish: plain filler cells, no decap
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -230,7 +231,8 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.sha
 
 $(TOP_BUILD)/7_route.sha: $(TOP_BUILD)/6_cts.odb $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS_FAST) FORCE
 	@$(call stamp,$(TOP_ROUTE_SETTINGS)) $@ $< $(TOP_MACRO_LIBS_SLOW) $(TOP_MACRO_LIBS_FAST) $(TOP_SDC_FUNC) \
-	  flow/top/7_route.tcl flow/common/liberty.tcl flow/common/timing_report.tcl $(PLATFORM_DIR)/setRC.tcl
+	  flow/top/7_route.tcl flow/common/liberty.tcl flow/common/timing_report.tcl flow/common/electrical_repair.tcl \
+	  $(PLATFORM_DIR)/setRC.tcl
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.sha
 	$(RUN) $(TOP_BUILD)/logs/7_route.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/7_route.tcl

@@ -3,6 +3,7 @@
 source flow/common/liberty.tcl
 source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
+source flow/common/electrical_repair.tcl
 
 set out $::env(SLICE_BUILD)
 read_db $out/5_place.odb
@@ -139,6 +140,8 @@ repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)
 # corner takes 12% more wire capacitance than our estimate, so slew is repaired with a margin,
 # and hold once more after it.
 repair_design -slew_margin $::env(SLICE_SLEW_MARGIN) -cap_margin $::env(SLICE_SLEW_MARGIN)
+estimate_parasitics -placement
+buffer_slow_sram_pins $::env(SLICE_SRAM_PIN_SLEW) $::env(SLICE_SRAM_PIN_BUFFER)
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 # ldm_slice routing on Metal2 to Metal5, with antenna repair between global and detailed routing
 source flow/common/liberty.tcl
 source flow/common/timing_report.tcl
+source flow/common/electrical_repair.tcl
 
 set out $::env(SLICE_BUILD)
 read_db $out/6_cts.odb
@@ -66,6 +67,7 @@ if {$setup < 0} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(SLICE_ROUTE_HOLD_MARGIN)
+buffer_slow_sram_pins $::env(SLICE_SRAM_PIN_SLEW) $::env(SLICE_SRAM_PIN_BUFFER)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -2,6 +2,7 @@
 # between global and detailed routing
 source flow/common/liberty.tcl
 source flow/common/timing_report.tcl
+source flow/common/electrical_repair.tcl
 
 set out $::env(TOP_BUILD)
 read_db $out/6_cts.odb
@@ -86,6 +87,7 @@ if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+  buffer_slow_sram_pins $::env(TOP_SRAM_PIN_SLEW) $::env(TOP_SRAM_PIN_BUFFER)
   detailed_placement
   global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
   estimate_parasitics -global_routing
