@@ -2,11 +2,12 @@ Integration notes
 =================
 
 These notes are for the team that places madocite-ldm in the switch. The
-block is ``ldm_top``, a hard macro of 3,979.68 by 2,458.28 um with four
+block is ``ldm_top``, a hard macro of 3,979.68 by 2,458.68 um with four
 copies of the hardened ``ldm_slice`` inside. Its ports, packet formats and
 reset rules are specified in *Interface of madocite-ldm*. The views that go
 with it are built by ``make handoff`` into ``build/handoff`` and are listed
-at the end.
+at the end. Every measured figure here comes from the release run of commit
+e666df2, as described under Where the figures come from.
 
 Pins
 ----
@@ -31,20 +32,20 @@ scan        ``scan_out[0]`` to ``scan_out[7]``                  1.92 um   2,246.
 
 The order is written once, in the top's pin script, and the floorplan stage
 stops if a port has no place in it or if the pins leave the spine (x from
-1,639.84 to 2,340.16 um). The x positions are pin centers, read from the
-top's abstract that ``make handoff`` wrote from the build of 4c3a9f4.
+1,639.68 to 2,340.00 um in the floorplan stage's report). The x positions are
+pin centers, read from the top's abstract that ``make handoff`` wrote in the
+release run.
 
 Where the figures come from
 ---------------------------
 
-The measured figures below were taken by ``make handoff`` on the final
-databases of the slice build of commit 53deab4 and the top build of commit
-4c3a9f4, the builds that the sign-off figures in the README come from. These
-are pre-release builds, and the release run will refresh every measured
-figure here. Those builds were made before the scan mode settings described
-under Test, so their trees and placements were repaired with the earlier
-constraints. The clock arrivals do not depend on the mode settings, and they
-were measured with the new constraints.
+The measured figures in these notes come from the release run, which was
+``make signoff`` on a clean checkout of commit e666df2 with an empty
+``build/``. That run built both levels from RTL to GDS with the constraints
+described under Test, signed them off, ran the project's own checks and then
+``make handoff`` on the final databases. The sign-off figures in the README
+come from the same run. Each figure below names the target or report that
+made it.
 
 Each arrival figure is the clock arrival at a register's clock pin with the
 mode's SDC as committed, the ports driven by sg13g2_buf_4, the 5% early and
@@ -53,47 +54,49 @@ capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at
 the fast one). The script is ``flow/handoff/mode.tcl``, one OpenROAD session
 for each level, mode and corner, and its reports are
 ``build/handoff/LEVEL/reports/ports_MODE_CORNER.txt``. The mean over all
-registers agrees with sign-off's ``clock_arrival`` figure to the picosecond
-at both corners and both levels (slice 1.662 and 0.716 ns, top 3.465 and
-1.505 ns). Every arrival is the same in ``func`` and ``shift``.
+registers agrees with the release run's sign-off ``clock_arrival`` figure to
+the picosecond at both corners and both levels (slice 1.704 and 0.744 ns, top
+3.536 and 1.536 ns). Every arrival is the same in ``func`` and ``shift``.
 
 Clock
 -----
 
 ``clk`` was timed with an sg13g2_buf_4 driving the pin, which gives it an
-input transition of 0.086 ns at the slow corner and 0.034 ns at the fast
-one. A chip clock with a slower edge adds to the insertion delay inside the
-block. The block's own tree reaches its registers at the arrivals below.
-The flat insertion delay from ``clk`` to the latest register of both levels
-is 3.872 ns (``make check-clock-report`` on the build of 4c3a9f4).
+input transition of 0.080 ns at the slow corner and 0.033 ns at the fast one
+(the clock pin rows of the top's port reports from ``make handoff``). A chip
+clock with a slower edge adds to the insertion delay inside the block. The
+block's own tree reaches its registers at the arrivals below, from the same
+reports. The flat insertion delay from ``clk`` to the latest register of both
+levels is 3.811 ns, at a register in ``u_slice1`` (``make check-clock-report``
+in the release run).
 
 =================================  =========  =========================  =========================
 Registers                          Count      Slow: earliest, latest,    Fast: earliest, latest,
                                               mean (ns)                  mean (ns)
 =================================  =========  =========================  =========================
-every register of the top          2,266      3.138, 3.810, 3.465        1.374, 1.734, 1.505
-behind ``desc_data``               240        3.139, 3.662, 3.372        1.376, 1.631, 1.480
-behind ``desc_side``               14         3.190, 3.634, 3.433        1.402, 1.613, 1.512
-behind ``desc_valid``              255        3.139, 3.662, 3.376        1.376, 1.631, 1.482
-driving ``desc_ready``             1          3.262, 3.606, 3.434        1.407, 1.555, 1.481
-driving ``res_data``               123        3.247, 3.776, 3.511        1.394, 1.633, 1.516
-driving ``res_valid``              1          3.265, 3.608, 3.437        1.403, 1.551, 1.477
-behind ``res_ready``               139        3.247, 3.776, 3.511        1.394, 1.633, 1.515
+every register of the top          2,266      3.224, 3.778, 3.536        1.407, 1.665, 1.536
+behind ``desc_data``               240        3.228, 3.778, 3.507        1.410, 1.665, 1.541
+behind ``desc_side``               14         3.303, 3.757, 3.506        1.450, 1.632, 1.536
+behind ``desc_valid``              255        3.228, 3.778, 3.507        1.410, 1.665, 1.541
+driving ``desc_ready``             1          3.368, 3.723, 3.546        1.457, 1.610, 1.534
+driving ``res_data``               123        3.343, 3.744, 3.545        1.442, 1.628, 1.534
+driving ``res_valid``              1          3.373, 3.728, 3.550        1.460, 1.614, 1.537
+behind ``res_ready``               139        3.343, 3.744, 3.545        1.442, 1.628, 1.534
 =================================  =========  =========================  =========================
 
 Five ``res_data`` bits (31 to 27) are tied low, and 16 ``desc_data`` bits
 and three ``desc_side`` bits are unused, so they have no register.
 
 From earliest early to latest late, the clock pins of the four configuration
-banks see 3.215 to 3.672 ns at the slow corner and 1.382 to 1.583 ns at the
-fast one, and the four slices' clock pins see 1.858 to 2.120 ns and 0.799 to
-0.906 ns. The slices' pins are earlier than the top's registers because the
+banks see 3.354 to 3.805 ns at the slow corner and 1.447 to 1.637 ns at the
+fast one, and the four slices' clock pins see 1.858 to 2.104 ns and 0.807 to
+0.908 ns. The slices' pins are earlier than the top's registers because the
 tree inside each slice adds about 1.5 ns behind its pin.
 
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean clock arrival at the block's registers (3.465 ns
+Budgets count from the mean clock arrival at the block's registers (3.536 ns
 after ``clk`` at the slow corner), so the neighbor's clock must arrive at
 about the same time as the block's own registers' clock. The figures below
 are the specification's.
@@ -124,7 +127,7 @@ straps alternate, 30 um apart center to center, which leaves 20 um between
 neighbors, well over the 5 um that the kit's TM2.bR asks between wide
 TopMetal2 lines. The block is fed only where these straps meet its east and
 west edges, so its supply pins are the strap ends. The table reads them from
-the top's abstract (``make handoff``, build of 4c3a9f4).
+the top's abstract (``make handoff``, release run).
 
 =====  ===============  ==============================  ==========================
 Net    Ends on each     Centers, y (um)                 Shape
@@ -152,7 +155,8 @@ to ``scan_out[k]``. Chain k runs through the top's own segment k (283 flops)
 and then chain k mod 2 of slice k/2 (1,633 flops), so each chain holds 1,916
 flops. The two stages of the reset synchronizer are the only registers off
 the chains, so 2,264 of the top's 2,266 flops and all 3,266 of each slice's
-are on them (``make check-scan-shift`` on the final netlists of 4c3a9f4).
+are on them (``make check-scan-shift`` on the release run's final
+netlists).
 
 ==============  ===============================  ====================================
 Port            ``func``                         ``shift``
@@ -188,7 +192,7 @@ top: ``u_slice0`` south-west in R0, ``u_slice1`` south-east in MY,
 ``u_slice2`` north-west in MX and ``u_slice3`` north-east in R180, so that
 every slice's pin edge faces the spine. The figures in this section come
 from its abstract (``build/handoff/ldm_slice/ldm_slice.lef``, written by
-``make handoff`` from the build of 53deab4) and its port reports.
+``make handoff`` in the release run) and its port reports.
 
 Abstract
 ~~~~~~~~
@@ -210,7 +214,7 @@ Pins                                                                        y (u
 The supply pins are the slice's own TopMetal1 straps. They run north to
 south, 4 um wide and 1,149.56 um long, 26 for VDD with centers at
 x = 50.28 + 60k um and 27 for VSS at x = 20.28 + 60k um. The abstract blocks
-Metal1 to TopMetal1 over the whole core, from (5.28, 7.34) to
+Metal1 to TopMetal1 over the whole core, from (5.28, 6.995) to
 (1,599.84, 1,156.90) um, with one rectangle a layer. TopMetal2 is free, so
 the top's straps cross the slice there and drop onto the supply pins. The
 top routes no signal over a slice.
@@ -254,44 +258,50 @@ Clock latency at the port registers
 
 These are the arrivals from the slice's ``clk`` pin to the registers and
 clock gates that each port group reaches through logic alone, as the slice
-was signed off. The first row is the mean that the budgets count from.
+was signed off in the release run (``make handoff``'s port reports). The
+first row is the mean that the budgets count from.
 
 ===============================  ====================  ======================  ======================
 Port group                       Registers             Slow: earliest,         Fast: earliest,
                                                        latest, mean (ns)       latest, mean (ns)
 ===============================  ====================  ======================  ======================
-every register of the slice      3,266                 1.423, 1.975, 1.662     0.609, 0.860, 0.716
-``req_data``                     358                   1.584, 1.789, 1.686     0.676, 0.775, 0.724
-``req_valid``                    1                     1.787, 1.975, 1.881     0.778, 0.860, 0.819
-``req_valid``                    1 clock gate          0.911, 1.007, 0.959     0.391, 0.432, 0.411
-``rsp_data``                     123                   1.530, 1.709, 1.618     0.655, 0.741, 0.697
-``rsp_valid``                    1                     1.780, 1.967, 1.873     0.773, 0.854, 0.813
-``init_done``                    1                     1.762, 1.947, 1.855     0.768, 0.848, 0.808
-``rst_n``                        1,606                 1.509, 1.975, 1.695     0.645, 0.860, 0.732
-``rst_n``                        10 clock gates        0.735, 1.052, 0.953     0.310, 0.448, 0.407
-``scan_en``                      3,266                 1.423, 1.975, 1.662     0.609, 0.860, 0.716
-``scan_en``, ``test_mode``       15 clock gates        0.595, 1.052, 0.888     0.247, 0.448, 0.378
-``scan_in``                      2                     1.523, 1.765, 1.642     0.660, 0.757, 0.708
-``scan_out``                     2                     1.508, 1.667, 1.587     0.651, 0.720, 0.685
+every register of the slice      3,266                 1.554, 1.895, 1.704     0.671, 0.832, 0.744
+``req_data``                     358                   1.613, 1.895, 1.777     0.708, 0.832, 0.775
+``req_valid``                    1                     1.602, 1.771, 1.687     0.709, 0.783, 0.746
+``req_valid``                    1 clock gate          0.912, 1.009, 0.961     0.396, 0.438, 0.417
+``rsp_data``                     123                   1.603, 1.795, 1.699     0.694, 0.783, 0.740
+``rsp_valid``                    1                     1.594, 1.761, 1.677     0.702, 0.776, 0.739
+``init_done``                    1                     1.574, 1.740, 1.657     0.697, 0.771, 0.734
+``rst_n``                        1,606                 1.562, 1.863, 1.708     0.682, 0.820, 0.748
+``rst_n``                        10 clock gates        0.720, 1.007, 0.872     0.308, 0.434, 0.376
+``scan_en``                      3,266                 1.554, 1.895, 1.704     0.671, 0.832, 0.744
+``scan_en``, ``test_mode``       15 clock gates        0.595, 1.009, 0.817     0.252, 0.438, 0.352
+``scan_in``                      2                     1.612, 1.872, 1.740     0.708, 0.815, 0.761
+``scan_out``                     2                     1.593, 1.761, 1.677     0.699, 0.773, 0.736
 ===============================  ====================  ======================  ======================
 
-The mean arrivals of the request and result registers lie within 0.22 ns of
+The mean arrivals of the request and result registers lie within 0.08 ns of
 the mean of all registers at the slow corner. A register clocked later than
 the mean gains that time for setup on an input and loses it on an output, and
-the reverse for hold. So the ``rsp_valid`` and ``init_done`` registers, about
-0.2 ns late, take it from their inside budget, and ``req_valid``'s register,
-0.22 ns late, takes it from its hold margin. The clock gates sit about
-0.8 ns ahead of the registers, because they drive the subtrees below them.
+the reverse for hold. So the ``req_data`` registers, about 0.07 ns late, and
+the ``init_done`` register, 0.05 ns early, take that time from their hold
+margin and gain it for setup. The ``req_valid``, ``rsp_valid`` and
+``rsp_data`` registers are within 0.03 ns of the mean. The clock gates sit
+about 0.8 ns ahead of the registers, because they drive the subtrees below
+them.
 Bits 31 to 27 of ``rsp_data`` are tied low and have no register.
 
 In its own sign-off the slice's ``clk`` is driven by an sg13g2_buf_4, which
-gives a transition of 0.196 ns at the pin at the slow corner and 0.073 ns at
-the fast one. In the top the tap buffers give 0.065 to 0.067 ns at the slow
-corner and 0.027 to 0.028 ns at the fast one, so the tree behind the pin is
-faster there. The top's clock-tree stage measures it with a buffer as strong
-as its taps (``flow/top/slice_insertion.tcl``) and finds a mean of 1.468 ns
-at the slow corner and 0.674 ns at the fast one, with nominal parasitics,
-about 0.2 ns less than in the table.
+gives a transition of 0.178 ns at the pin at the slow corner and 0.069 ns at
+the fast one. In the top the tap buffers give 0.061 to 0.062 ns at the slow
+corner and 0.026 ns at the fast one, so the tree behind the pin is faster
+there. Both come from the clock pin rows of the port reports. The top's
+clock-tree stage measures the tree with a buffer as strong as its taps
+(``flow/top/slice_insertion.tcl``) and with the slice's parasitics scaled as
+sign-off scales them. In the release run it found a mean of 1.553 ns at the
+slow corner and 0.695 ns at the fast one over the registers and SRAMs
+(``build/ldm_top/slice_insertion.txt``), 0.15 and 0.05 ns less than in the
+table.
 
 Hand-off views
 --------------
@@ -299,8 +309,10 @@ Hand-off views
 ``make handoff`` writes every view from the final databases as they are. It
 never rebuilds a database, and it fails when a database or any other input
 is missing, or when a view comes out empty. Each view is rewritten when the
-content of its inputs changes. The whole target takes about 70 s with two
-OpenROAD sessions of two threads at a time (``make -j2 handoff``).
+content of its inputs changes. Each OpenROAD session runs on two threads, and
+``make -j2 handoff`` runs two of them at a time. In the release run the
+target ran as a step of ``make signoff``, one session at a time, and took
+about 110 s.
 
 =====================  =================================  ============================================
 View                   Files                              Made
@@ -337,21 +349,22 @@ functional SDC with the driving cells ignored, since the chip adds its own
 drivers and the model would otherwise count them into every arc. The test
 controls stay free in the model, so it keeps the scan arcs that the chip's
 shift mode times. The top's model reads each slice by the slice's model of
-the same corner. The slice's models in the hand-off use the corner's scaled
-parasitics, and the ones that the top was built and signed off with use the
-nominal ones, so their arcs differ by a few tens of picoseconds at the slow
-corner (``rsp_valid`` clock-to-output 2.468 against 2.437 ns at the middle
-of its table).
+the same corner. The slice's models in the hand-off are written from the
+corner's scaled parasitics, and in the release run they are identical to the
+ones that the top was built and signed off with
+(``build/ldm_slice/views``).
 
 The SDC files are the committed constraints read on the final database with
 the slow corner's parasitics and written back by OpenSTA. They need nothing
 else to be sourced, and they name the budgets' reference as
 ``-reference_pin``, the register clock pin that is nearest the mean arrival.
-We read the slice's functional file back once in OpenROAD, on the final
-database with the slow parasitics, and it gave the same worst setup and hold
-slack as the committed SDC. That check is not part of the target.
+We read the slice's functional file back once in OpenROAD, on the release
+run's final database with the slow parasitics, and it gave the same worst
+setup and hold slack as the committed SDC (+0.445 and +0.129 ns). That check
+was run by hand and is not part of the target.
 
 The flat netlist links in OpenSTA against the kit's cells and SRAMs alone,
-with all four slices defined and 440,769 leaf instances, filler and antenna
-cells included. For flat timing, read ``ldm_top_CORNER.spef`` for the top
-and ``ldm_slice_CORNER.spef`` under each ``u_sliceN`` instance.
+with all four slices defined and 439,826 leaf instances, filler and antenna
+cells included (the netlist step of ``make handoff`` in the release run). For
+flat timing, read ``ldm_top_CORNER.spef`` for the top and
+``ldm_slice_CORNER.spef`` under each ``u_sliceN`` instance.

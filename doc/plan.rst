@@ -244,7 +244,8 @@ tree, 0.384 ns at sign-off). The slice's clock nets are therefore routed on
 Metal4 and Metal5 and the tree is built against Metal4's resistance. After the
 tree, a leaf balance puts one buffer in front of the registers of any clock
 net whose edge comes more than 0.1 ns ahead of the latest net, for up to three
-rounds.
+rounds. In the release run it added 592 buffers and about 0.1 ns of
+insertion, and the slice's spread at sign-off is 0.169 ns.
 
 We measure skew as the latest late arrival minus the earliest early arrival
 over every flop and SRAM clock pin of both levels, at the slow corner with the
@@ -306,6 +307,44 @@ of the 8.57 ns period. At least 0.1 ns outside is left for hold. A request
 crosses from the south band to a north slice over 2.1 to 2.5 mm, which
 buffered costs about 1 ns, well inside 4.3 ns.
 
+Each level's last repair is a scripted ECO on the routed database, timed
+with the level's own extraction scaled as sign-off scales it (1.12 at the
+slow corner, 0.88 at the fast one). The slice's ECO keeps 40 ps of hold
+margin and the top's 20 ps. The slice's margin also covers its use at the
+top, where flat analysis of a partition's paths reads a few picoseconds worse
+than the partition alone, and its hold buffers sit at the SRAM data pins,
+where they cost little. The top's margin covers the difference between the
+ECO's extraction and the wires that its own incremental route leaves. Flat
+timing and each level's sign-off agree within 10 ps on hold once the flat
+analysis joins every net across a slice pin into one network.
+
 Hold buffers must stay under 10% of cell area. We expect about 2% for the
 slice boundaries and about 2.3% for the SRAM inputs (1,152 data pins with two
 delay cells each).
+
+Cells by kind
+-------------
+
+Placed cells of the release run's final databases (``make cell-kinds``),
+fill left out, against the estimates:
+
+================  ==========  ==========  ===============
+Kind              Slice       Top, own    Block as placed
+================  ==========  ==========  ===============
+logic             8,030       7,464       39,584
+flops             3,266       2,266       15,330
+clock gates       15          0           60
+clock buffers     1,450       500         6,300
+repair buffers    2,524       3,889       13,985
+hold buffers      516         205         2,269
+tie cells         2,493       2,652       12,624
+antenna diodes    522         2,819       4,907
+total             18,816      19,795      95,059
+estimate          16,000      13,000      77,000
+================  ==========  ==========  ===============
+
+Logic and flops come close to the estimates (11,296 a slice, 9,730 in the
+top). The rest is implementation: a tie cell on the reset pin of every flop
+without a reset, repair buffers on the
+top's long wires, the slice's 592 leaf-balance buffers and the top's antenna
+diodes.

@@ -28,4 +28,16 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
 2026-12-25     slice      53deab4     sign-off       +0.287 ns   0           +0.016 ns   0         0      370,150 um2   2026-12-25-top-signoff
 2026-12-25     top        4c3a9f4     sign-off       +0.108 ns   0           +0.003 ns   0         0      302,056 um2   2026-12-25-top-signoff
                                                                                                                         (OPEN: bank 2 slew)
+2026-12-25     slice      trial       extraction     --          --          --          0         0      --            2026-12-25-closure
+                                                                                                                        (clock on Metal4/5:
+                                                                                                                        spread 0.384 ns)
+2026-12-25     slice      trial       extraction     --          --          --          0         0      --            2026-12-25-closure
+                                                                                                                        (leaf balance:
+                                                                                                                        spread 0.187 ns)
+2026-12-25     slice      2bacbe9     sign-off       --          --          --          0         0      --            2026-12-25-release
+                                                                                                                        (FAIL: slew 0.667 ns;
+                                                                                                                        stopped in DRC)
+2026-12-25     slice      e666df2     sign-off       +0.445 ns   0           +0.031 ns   0         0      382,976 um2   2026-12-25-release
+2026-12-25     top        e666df2     global route   -0.256 ns   --          +0.019 ns   0         --     --            2026-12-25-release
+2026-12-25     top        e666df2     sign-off       +0.125 ns   0           +0.030 ns   0         0      302,765 um2   2026-12-25-release
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================
