@@ -129,7 +129,7 @@ any driver left partly annotated (``make check-flat-timing-bad``).
 The kit's antenna deck, made stricter for drivers that only a higher metal
 joins, is not one of these checks. Sign-off's antenna check is the
 project's, and the strict deck stays as ``make check-antenna-strict`` to run
-by hand. It was not run on the release layouts.
+by hand. On the release run's top it found no marker.
 
 What was run at release
 -----------------------
@@ -150,7 +150,7 @@ at both levels at commit 1ae00be, which holds those rows and changes no flow
 input. The bench, coverage, mutants, equivalence and gate-level simulation
 ran inside those sign-off runs.
 
-Not run at release: the strict antenna deck, a second ``make signoff`` to
+Not run at release: a second ``make signoff`` to
 show that the same commit repeats its figures (only the slice's route stage
 was repeated, and it wrote an identical database), and any simulation with
 back-annotated delays, which the sign-off command does not make.

@@ -150,7 +150,8 @@ Antennas
 The kit's strict antenna deck is not one of the project's own checks and
 left ``make signoff``. It stays as ``make check-antenna-strict``. The top's
 route now repairs with a ratio margin of 40% (30% before), which is the one
-lever without new machinery for the three nets at 200.0 to 210.9.
+lever without new machinery for the three nets at 200.0 to 210.9. On the
+release run's top the deck found no marker.
 
 Repeatability
 -------------

@@ -112,6 +112,5 @@ not part of this record yet.
 What went unchecked
 -------------------
 
-The strict antenna deck was not run on either run's layouts. Only the
-slice's route stage was run twice on the same input (identical databases);
-the two release runs are the only whole-flow repeat.
+The strict antenna deck, run by hand on the first run's top, found no
+marker (500 s on 3 threads). It was not run on the slice's release layout.

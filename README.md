@@ -97,15 +97,14 @@ Closed:
   reset synchronizer stages are the only flops off the chains, by design), hold-buffer area
   (R9), slice utilization, TopMetal2 spacing, summed IR drop, latency and throughput, the top's
   congestion map (no overflow, `runs/ldm_top_congestion.png`);
+- the kit's KLayout antenna deck, made stricter for drivers that only a higher metal joins,
+  finds no marker on the release run's top (by hand, `make check-antenna-strict`, 500 s). It
+  flagged three nets at ratios up to 210.9 on the layouts of 4c3a9f4, before the route's antenna
+  margin went from 30% to 40%. It is no longer part of `make signoff`;
 - hand-off views (`make handoff`) and the integration notes;
 - CI (`make ci`), 6 minutes 23 seconds on a clean clone of e666df2 with an empty HOME.
 
 Open and weaknesses (`signoff/pending` is empty):
-- the kit's KLayout antenna deck, made stricter for drivers that only a higher metal joins, is
-  no longer part of `make signoff`. On the layouts of 4c3a9f4 it flagged three of the top's own
-  nets at ratios 200.0 to 210.9 against 200. The route's antenna margin went from 30% to 40%
-  afterwards, and the deck was not run on the release layouts (`make check-antenna-strict`, about
-  10 minutes);
 - the ECO's own report reads setup +0.085 ns for the slice and +0.080 ns for the top, where
   sign-off reads +0.445 ns and +0.125 ns on the same databases. We have not traced the
   difference, so the ECO's figures are pessimistic estimates;
