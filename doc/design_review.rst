@@ -9,7 +9,8 @@ build.
 
 Testbench runs are named as ``test=NAME`` in the top-level bench. Layout
 figures come from the release run, ``make signoff`` on a clean checkout of
-commit e666df2, and every finding's fix holds in that build. Every bench run
+commit e666df2, repeated exactly by the release run of commit 1ae00be, and
+every finding's fix holds in that build. Every bench run
 named below passes there on the RTL and on the synthesized and final
 netlists of both levels.
 

@@ -45,7 +45,8 @@ The measured figures in these notes come from the release run, which was
 described under Test, signed them off, ran the project's own checks and then
 ``make handoff`` on the final databases. The sign-off figures in the README
 come from the same run. Each figure below names the target or report that
-made it.
+made it. The release run of commit 1ae00be, which is release 1.0, built
+byte-identical databases and gave the same figures.
 
 Each arrival figure is the clock arrival at a register's clock pin with the
 mode's SDC as committed, the ports driven by sg13g2_buf_4, the 5% early and

@@ -134,7 +134,7 @@ by hand. On the release run's top it found no marker.
 What was run at release
 -----------------------
 
-The release run was ``make signoff`` on a clean checkout of commit e666df2
+The first release run was ``make signoff`` on a clean checkout of commit e666df2
 with an empty ``build/``: both levels from RTL to GDS, ``signoff run`` at
 each level, every own check, ``make handoff`` and ``make cell-kinds``, in 95
 minutes. Every own check passed. The run's record is
@@ -150,7 +150,10 @@ at both levels at commit 1ae00be, which holds those rows and changes no flow
 input. The bench, coverage, mutants, equivalence and gate-level simulation
 ran inside those sign-off runs.
 
-Not run at release: a second ``make signoff`` to
-show that the same commit repeats its figures (only the slice's route stage
-was repeated, and it wrote an identical database), and any simulation with
-back-annotated delays, which the sign-off command does not make.
+A second ``make signoff``, of commit 1ae00be from a clean checkout, ran end
+to end and passed, and ``signoff run --release`` passed at both levels after
+it. Its databases and figures equal the first run's exactly. This is
+release 1.0.
+
+Not run at release: any simulation with back-annotated delays, which the
+sign-off command does not make, and the strict antenna deck on the slice.

@@ -105,12 +105,25 @@ DRT-0419 at slice pins            994              0
 Second run, commit 1ae00be
 --------------------------
 
-A second ``make signoff`` of commit 1ae00be, from a clean checkout, was
-started to show the whole flow repeating from the one commit. Its result is
-not part of this record yet.
+``make signoff`` on a clean checkout of commit 1ae00be, with an empty
+``build/``, ran end to end in 6,057 s (101 minutes) and ended in ``PASS
+signoff``: SIGNOFF PASS at both levels (slice 30 checks, top 31, ``record``
+included), every own check, ``make handoff`` (29 files) and ``make
+cell-kinds``. ``signoff run --release`` then gave SIGNOFF PASS at both
+levels (369 s and 567 s). This is release 1.0.
+
+The run repeated the first one exactly. The slice's databases, netlist and
+DEF, and the top's placed, clock-tree and routed databases, are
+byte-identical between the two runs (the GDS files differ only in their
+header's date). All 91 sign-off figures of each level and every line of the
+own checks' results are equal, so the figures above stand for both runs.
+Stage times were within a few percent of the first run's, except the top's
+route (2,470 s against 2,238 s), which shared the machine with other runs.
 
 What went unchecked
 -------------------
 
 The strict antenna deck, run by hand on the first run's top, found no
 marker (500 s on 3 threads). It was not run on the slice's release layout.
+No simulation with back-annotated delays was run; the sign-off command's
+gate-level simulation is functional.

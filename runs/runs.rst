@@ -40,4 +40,6 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
 2026-12-25     slice      e666df2     sign-off       +0.445 ns   0           +0.031 ns   0         0      382,976 um2   2026-12-25-release
 2026-12-25     top        e666df2     global route   -0.256 ns   --          +0.019 ns   0         --     --            2026-12-25-release
 2026-12-25     top        e666df2     sign-off       +0.125 ns   0           +0.030 ns   0         0      302,765 um2   2026-12-25-release
+2026-12-25     slice      1ae00be     sign-off       +0.445 ns   0           +0.031 ns   0         0      382,976 um2   2026-12-25-release
+2026-12-25     top        1ae00be     sign-off       +0.125 ns   0           +0.030 ns   0         0      302,765 um2   2026-12-25-release
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================

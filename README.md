@@ -17,18 +17,19 @@ integration receives.
 
 ## Release 1.0
 
-Release 1.0 is the build of commit e666df2 from a clean checkout (`make signoff`, 95 minutes),
-signed off at commit 1ae00be, which changes no flow input. Both levels give **SIGNOFF PASS**,
-recorded in `runs/signoff.csv`, also with the release bars (`signoff run --release`), and every
-own check passes. The run and the three bookkeeping
-faults that its first pass showed are in `runs/2026-12-25-release.rst`. No item is open in
-`signoff/pending`.
+Release 1.0 is commit 1ae00be. `make signoff` on a clean checkout of it, with `build/` empty,
+ran end to end in 101 minutes and ended in PASS: **SIGNOFF PASS** at both levels against the
+rows in `runs/signoff.csv`, every own check, `make handoff` and `make cell-kinds`. `signoff run
+--release` then gave SIGNOFF PASS at both levels. Its databases and sign-off figures are equal,
+digit for digit, to those of the first release run, of commit e666df2. The two commits differ
+only in the sign-off rows, the pending list, the cell count's name patterns and the picture
+script (`runs/2026-12-25-release.rst`). No item is open in `signoff/pending`.
 
 ## Targets
 
 Each figure names the run and the commit that made it. "Release run" means `make signoff` on a
-clean checkout of commit e666df2 with an empty `build/`, and "sign-off" means `signoff run` on
-that build (`runs/2026-12-25-release.rst`).
+clean checkout with an empty `build/`, of commit e666df2 and again of commit 1ae00be, which gave
+the same figures. "Sign-off" means `signoff run` on that build (`runs/2026-12-25-release.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -72,8 +73,8 @@ long wires, the slice's leaf-balance clock buffers (592) and the top's antenna d
 
 ## Status
 
-Both levels give **SIGNOFF PASS** on the release run's build of commit e666df2, and every own
-check of `make signoff` passes there. The rows of `runs/signoff.csv` are that build's. The
+Both levels give **SIGNOFF PASS** in the release run of commit 1ae00be, and every own check of
+`make signoff` passes there. The rows of `runs/signoff.csv` are that build's. The
 closure of the classes that were open after the first full pass is in
 `runs/2026-12-25-closure.rst`.
 
@@ -126,7 +127,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
 | `make top-gds`, `make top-signoff` | the top to GDS against the slice's views, and its sign-off |
-| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (95 minutes on this machine) |
+| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (101 minutes on this machine, release run of 1ae00be) |
 | `make own-checks` | the project's own checks on the final layouts |
 | `make handoff` | the views for chip integration, into `build/handoff` |
 | `make cell-kinds` | cells of each level by kind |
