@@ -103,7 +103,7 @@ Closed:
   flagged three nets at ratios up to 210.9 on the layouts of 4c3a9f4, before the route's antenna
   margin went from 30% to 40%. It is no longer part of `make signoff`;
 - hand-off views (`make handoff`) and the integration notes;
-- CI (`make ci`), 6 minutes 23 seconds on a clean clone of e666df2 with an empty HOME.
+- CI (`make ci`), 7 minutes 46 seconds on a clean clone of 347a457 with an empty HOME.
 
 Open and weaknesses (`signoff/pending` is empty):
 - the ECO's own report reads setup +0.085 ns for the slice and +0.080 ns for the top, where
@@ -122,7 +122,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, and the top's `--early` run on its synthesized netlist (6 minutes 23 seconds on 4 threads, clean clone of e666df2) |
+| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, and the top's `--early` run on its synthesized netlist (7 minutes 46 seconds on 4 threads, clean clone of 347a457) |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
