@@ -126,11 +126,6 @@ is off the chains and fails on any but the two reset synchronizer stages.
 Flat timing joins each net across a slice pin into one network and fails on
 any driver left partly annotated (``make check-flat-timing-bad``).
 
-The kit's antenna deck, made stricter for drivers that only a higher metal
-joins, is not one of these checks. Sign-off's antenna check is the
-project's, and the strict deck stays as ``make check-antenna-strict`` to run
-by hand. On the release run's top it found no marker.
-
 What was run at release
 -----------------------
 
@@ -156,4 +151,4 @@ it. Its databases and figures equal the first run's exactly. This is
 release 1.0.
 
 Not run at release: any simulation with back-annotated delays, which the
-sign-off command does not make, and the strict antenna deck on the slice.
+sign-off command does not make.

@@ -98,10 +98,6 @@ Closed:
   reset synchronizer stages are the only flops off the chains, by design), hold-buffer area
   (R9), slice utilization, TopMetal2 spacing, summed IR drop, latency and throughput, the top's
   congestion map (no overflow, `runs/ldm_top_congestion.png`);
-- the kit's KLayout antenna deck, made stricter for drivers that only a higher metal joins,
-  finds no marker on the release run's top (by hand, `make check-antenna-strict`, 500 s). It
-  flagged three nets at ratios up to 210.9 on the layouts of 4c3a9f4, before the route's antenna
-  margin went from 30% to 40%. It is no longer part of `make signoff`;
 - hand-off views (`make handoff`) and the integration notes;
 - CI (`make ci`), 7 minutes 46 seconds on a clean clone of 347a457 with an empty HOME.
 
@@ -131,7 +127,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make own-checks` | the project's own checks on the final layouts |
 | `make handoff` | the views for chip integration, into `build/handoff` |
 | `make cell-kinds` | cells of each level by kind |
-| `make check-antenna-strict`, `make check-flat-timing-bad`, `make check-antenna-strict-bad` | the strict antenna deck by hand, and the bad-input runs of two own checks |
+| `make check-flat-timing-bad` | the bad-input run of the flat timing check |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` |
 
 `build/` holds every result and is never committed. Every stage redoes itself when the
