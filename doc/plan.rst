@@ -181,9 +181,10 @@ Instance        Place       Orientation
 ==============  ==========  ===========
 
 The mirroring puts every slice's ports on the spine. The channel between the
-south and north slice of a column is 50.4 um, 50 um rounded up to the 0.42 um
-Metal3 track grid, and holds nothing. The north slices are mirrored, so their
-Metal3 pins stay on the top's tracks only with their origins on that grid. The spine holds
+south and north slice of a column is 49.98 um (119 Metal3 tracks of 0.42 um)
+and holds nothing. The requirements allow at most 50 um, and the north slices
+are mirrored, so their Metal3 pins stay on the top's tracks only with their
+origins on that grid. We therefore round 50 um down to the grid. The spine holds
 all of the top's logic and SRAMs. The slice's ports fill the whole band
 between its SRAM rows, and two banks of 417 um cannot stand side by side in a
 700 um spine, so each configuration bank stands against its slice beside one

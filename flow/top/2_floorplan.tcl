@@ -38,8 +38,9 @@ set edge_x [snap $::env(TOP_EDGE) 0.48]
 set edge_y [snap $::env(TOP_EDGE) 0.42]
 
 # The north slices are mirrored, so their pins stay on the Metal3 tracks only if the slices'
-# origins are on the 0.42 um track grid too. The channel is rounded up to it.
-set channel [expr {ceil($channel / 0.42 - 1e-6) * 0.42}]
+# origins are on the 0.42 um track grid too. The channel is rounded down to it, since it may be
+# no wider than TOP_CHANNEL.
+set channel [expr {floor($channel / 0.42 + 1e-6) * 0.42}]
 
 set spine_x0 [expr {$edge_x + $slice_width}]
 set spine_x1 [expr {$spine_x0 + $spine_width}]
