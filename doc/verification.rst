@@ -27,16 +27,20 @@ Run                                             What it shows
                                                 holds (R10)
 ``test=malformed +seed=3``                      one-, three- and four-beat packets, kind 7, stray beats,
                                                 and reads that show no state changed (R1)
-``test=reset +seed=4``                          reset in mid-traffic, between beats, at the minimum
-                                                length, a beat offered in the first cycle after each reset,
-                                                every configuration word cleared (R3, R13, R15)
+``test=reset +seed=4``                          reset in mid-traffic, between beats, in each of the 14
+                                                cycles after a last beat and inside the state clear, at
+                                                the minimum length, a beat offered in the first cycle
+                                                after each reset, every configuration word cleared (R3,
+                                                R13, R15)
 ``test=race``                                   configuration, profile and histogram requests back to back
                                                 with replies to the same session and profile
 ``test=limits +seed=5``                         profiles 8 to 15 (R12), negative and oversized delays
                                                 (R11), every seconds sum from -10 to 11, every threshold
                                                 bit of every profile
 ``test=random +seed=6``, ``+seed=7 +gaps``      random mix with malformed packets and gaps
-``test=saturate``                               65,540 delay replies to one session, so a bin saturates
+``test=saturate``                               65,540 delay replies to one session, so a bin saturates,
+                                                then 32,769 to each of two sessions in two more slices,
+                                                alternating, so that three bins reach bit 15
 ``test=race +seed=8 +stall=80 +burst=16``       the race run under heavy backpressure
 ``test=reset +seed=9 +stall=90 +burst=32``      the reset run under heavy backpressure and gaps
 ==============================================  ==========================================================
@@ -47,11 +51,72 @@ written exactly five cycles after a read, requests reach a slice at least two
 cycles apart, no two slices answer in one cycle, and the result FIFO never
 overflows.
 
+A RESET line of the vectors can hold the bus idle for any number of cycles
+before ``rst_n`` falls. The count starts either at the end of the line
+before it, which places a reset in any cycle of the traffic, or it runs back
+from the rise of ``desc_ready`` that would end the reset just before it,
+which places the reset inside that reset's clear. The reset run uses the
+first kind to place a reset in each of the 14 cycles after the last beat of
+a burst, so that a reset meets the last request at every stage on its way to
+its record.
+
+The count back from the rise rests on the bench's own timing. The bench
+measures the rise after the first release (515 cycles after the first rising
+edge with ``rst_n`` high in this design) and fails a run in which a later
+release rises in another cycle, or in which any rise comes before 511
+cycles, which a clear of one word a cycle cannot reach.
+
+Resets inside the clear
+-----------------------
+
+The clear's 512 writes fall between the release and the rise, so its last
+write is 0 to 9 cycles ahead of the rise, and a reset 510 cycles ahead of
+the rise falls in its first ten cycles. The reset run places a reset of the
+minimum length at each of the offsets below, right after a full reset. While
+it waits, the bench offers the next packet's first beat, which must be taken
+in the first cycle that ``desc_ready`` is high after the reset. When
+``rst_n`` falls, the bench checks that ``desc_ready`` is still low and that
+exactly the intended number of cycles have passed since the release, so a
+reset that misses its place fails the run.
+
+=====================  ==============  ===================================  ===================================
+Cycles ahead of rise   After release   State before the first reset         Checked after the reset
+=====================  ==============  ===================================  ===================================
+510 (early)            5               a non-zero configuration word and    every one of those words reads as
+                                       histogram at each of the 512 word    cleared (ETH-LM gives DISABLED,
+                                       addresses, in a bank that turns      HIST-READ gives zeros), and a
+                                       with the address                     delay falls into bin 5
+256 (midway)           259             the same in another turn of banks    the same
+0 to 9 (last cycle)    515 to 506      eight enabled sessions after         the first packet and a loss reply
+                                       traffic                              give DISABLED, histograms are zero,
+                                                                            a new session bins into bin 5
+=====================  ==============  ===================================  ===================================
+
+Early and midway, a word that the second clear skips still holds its
+non-zero contents when read. In the last cycles the first clear has already
+written nearly every word, so there the reads cannot show whether the second
+clear ran, and only the check on the rise can show it. Every expected record comes
+from the reference model, which needs no notion of time, because a reset
+clears all of its state whenever it comes and the bench drops the records of
+packets still in flight.
+
+These checks were seen to fail on a copy of the RTL whose clear counters
+keep their count through a reset. With only the slice's counter changed,
+the reads of the early and midway runs showed a histogram that the second
+clear had skipped, while the old vectors passed. With the configuration
+banks' counters changed as well, the rise came up to 511 cycles early, and
+a reset counted back from it in a scratch run landed after ``desc_ready``
+had risen.
+
 Coverage and mutants
 --------------------
 
-Measured by ``signoff run --only coverage,mutants`` on commit c24a0f3, whose
-RTL is the frozen one. ``make ci`` runs the same checks on every commit.
+Measured by ``signoff run signoff/ldm_top.toml -j 2 --only
+lock,design,bench,coverage,mutants`` and the same run of
+``signoff/ldm_slice.toml``, on the frozen RTL (unchanged since commit
+c24a0f3) with the resets inside the clear and the longer saturate run. The
+figures and the survivors are the same as before those runs were added.
+``make ci`` runs the same checks on every commit.
 
 =======  =======  ==========  ===================  =======================
 Level    Lines    Branches    Mutants, all         Mutants, control logic
@@ -92,10 +157,17 @@ test at the ports can catch them:
 * A profile index constant with its sign bit flipped simulates identically
   in Verilator.
 
-Weak spots that remain: histogram bits 9 to 15 stuck at zero are seen only in
-one bin of one slice (``test=saturate``), and a reset cannot yet be placed
-inside the 512-cycle clear, because the vector format starts a reset only
-after a taken beat.
+Weak spots that remain:
+
+* Bits 9 to 15 of a histogram bin are reached in three of the 24 bins, one
+  in each of slices 0, 1 and 2 (``test=saturate``). The other bins count to
+  bit 8 (``test=kinds``).
+* A configuration bank whose clear resumes after a reset instead of starting
+  over cannot be seen at the ports once one clear has finished. The cut
+  clear has already written the words that it skips, and the slices' clear
+  decides when ``desc_ready`` rises.
+* A reset is placed while the bus is idle or inside the clear, never while
+  a beat is offered and refused because of backpressure.
 
 Gate-level simulation
 ---------------------
@@ -111,6 +183,12 @@ reset already low, there is no falling edge and no clock edge, so those
 registers kept their random start. Their gates now stay open while reset is
 asserted. Silicon resets them either way. The bench could not see this on
 the RTL, since its RTL runs start from zeros.
+
+The resets inside the clear, the resets in each cycle after a last beat and
+the second half of ``test=saturate`` came after the release and have run on
+the RTL only. They add about 2.5 s to one pass of the twelve runs on the RTL
+(3.3 s before, 5.8 s after, one thread), mostly in ``test=saturate``, which
+has twice as many cycles as before.
 
 Own checks
 ----------

@@ -22,6 +22,11 @@ DRAIN = 2
 END = 3
 HOLD = 4
 
+# Fields of a RESET line's data: the idle cycles ahead of the reset, and whether they are counted
+# back from the rise of desc_ready that ends the previous reset
+RESET_WAIT_BITS = 12
+RESET_BEFORE_RISE = 1 << 12
+
 # Rough cycle costs for the budget estimate
 INIT_CYCLES = 520
 LATENCY_CYCLES = 12
@@ -214,9 +219,14 @@ class Run:
             self.expect.append((index, record))
         return record
 
-    def reset(self, length=2):
-        assert length >= 2
-        self.line(RESET, length)
+    def reset(self, length=2, wait=0, before_rise=False):
+        assert length >= 2 and 0 <= wait < 1 << RESET_WAIT_BITS
+        if before_rise:
+            assert self.stim and self.stim[-1] >> 284 == RESET
+            self.cycles -= wait
+        else:
+            self.cycles += wait
+        self.line(RESET, length, data=wait | RESET_BEFORE_RISE * before_rise)
         self.cycles += length + INIT_CYCLES
         self.model.reset()
 
@@ -845,6 +855,38 @@ def reset():
     cleared(links, first_beat=True)
     traffic(links[:1], 10)
 
+    # Reset in each cycle of the last request's way to its record
+    for wait in range(14):
+        links = configure()
+        traffic(links, 4)
+        run.reset(2, wait=wait)
+        cleared(links, first_beat=True)
+
+    # Resets inside the clear, counted back from the rise of desc_ready: early, midway, and in each
+    # of the ten cycles that can hold its last write. Early and midway every word address holds a
+    # non-zero configuration word and histogram in one bank, so a word that the second clear skips
+    # shows.
+    for turn, ahead in ((1, 510), (2, 256)):
+        sessions = [word << 2 | (word + turn) % 4 for word in range(512)]
+        run.send(prof_write(0x000, 1, [100, 200, 300, 400, 500]))
+        for session in sessions:
+            run.send(cfg_write(session, config_word(1, extra=rng.getrandbits(32))))
+        for session in sessions:
+            run.dm(session, "mpls" if session & 4 else "eth", rng.randint(50, 700))
+        run.reset(2)
+        run.reset(2, wait=ahead, before_rise=True)
+        for session in sessions:
+            assert error_record(run.send(eth_lm(session, 1, 2, 3, 4)), ldm.DISABLED)
+            assert bins_of(run.send(hist_read(session))) == [0] * 6
+        run.send(cfg_write(sessions[turn], config_word(1)))
+        assert bin_of(run.dm(sessions[turn], "eth", 250)) == 5
+    for ahead in range(10):
+        links = configure()
+        traffic(links, 6)
+        run.reset(2)
+        run.reset(2, wait=ahead, before_rise=True)
+        cleared(links, first_beat=True)
+
     # Each of the 512 word addresses once, in a bank that turns with the address. The limits run
     # covers the other three banks at each address.
     clear_sweep(run, CLEAR_SWEEP_RESET)
@@ -1153,6 +1195,15 @@ def saturate():
     record = run.send(hist_read(0x2A5))
     assert bins_of(record) == [0, 1, 0, 0xFFFF, 0, 0]
     assert bins_of(run.send(hist_read(0x2A5))) == [0] * 6
+
+    # Two more bins, in two more slices, to 2^15 + 1, from replies that alternate between them
+    run.send(cfg_write(0x2A6, config_word(0)))
+    run.send(cfg_write(0x2A4, config_word(0)))
+    for number in range(2 * 32_769):
+        session, nanoseconds = (0x2A6, 50) if number % 2 else (0x2A4, 600)
+        run.send(eth_dm(session, (7, nanoseconds), (7, 0), (3, 0), (3, 0)))
+    assert bins_of(run.send(hist_read(0x2A6))) == [32_769, 0, 0, 0, 0, 0]
+    assert bins_of(run.send(hist_read(0x2A4))) == [0, 0, 0, 0, 0, 32_769]
     run.end()
     return run
 

@@ -1,10 +1,11 @@
 // Self-checking top-level testbench of madocite-ldm
 module ldm_tb;
 
-  localparam int MAX_LINES = 1 << 18;
+  localparam int MAX_LINES = 1 << 19;
   localparam int MAX_ERRORS = 10;
   localparam int QUIET_CYCLES = 50;
   localparam int INIT_LIMIT = 520;
+  localparam int INIT_MINIMUM = 511;
   localparam int INITIAL_RESET_EDGES = 4;
   localparam int WATCHDOG_CYCLES = 4000;
   localparam int LATENCY_MIN = 9;
@@ -15,6 +16,10 @@ module ldm_tb;
   localparam logic [3:0] CMD_DRAIN = 4'd2;
   localparam logic [3:0] CMD_END = 4'd3;
   localparam logic [3:0] CMD_HOLD = 4'd4;
+
+  // Fields of a RESET line's data
+  localparam int RESET_WAIT_BITS = 12;
+  localparam int RESET_BEFORE_RISE = 12;
 
   // Device under test
   logic clk = 1'b0;
@@ -86,6 +91,10 @@ module ldm_tb;
   longint last_record = 0;
   longint hold_end = 0;
   bit quiet = 1'b0;
+  longint first_rise = -1;
+  longint landing_offset = -1;
+  int landing_line = -1;
+  int bin_peak [4][6];
 
   function automatic logic [3:0] command_of(int line);
     return stimulus[line][287:284];
@@ -93,6 +102,14 @@ module ldm_tb;
 
   function automatic int argument_of(int line);
     return int'(stimulus[line][283:272]);
+  endfunction
+
+  function automatic int reset_wait_of(int line);
+    return int'(stimulus[line][RESET_WAIT_BITS-1:0]);
+  endfunction
+
+  function automatic bit before_rise_of(int line);
+    return stimulus[line][RESET_BEFORE_RISE];
   endfunction
 
   function automatic int expect_line(int index);
@@ -191,6 +208,9 @@ module ldm_tb;
       records_before[line] = 0;
     end
     records_before[MAX_LINES] = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int bin = 0; bin < 6; bin++) bin_peak[slice][bin] = 0;
+    end
     $readmemh(stim_path, stimulus);
     $readmemh(expect_path, expected);
 
@@ -236,6 +256,15 @@ module ldm_tb;
                                expect_path, index, line, expect_line(index - 1)));
       end
     end
+    for (int line = 0; line < stim_lines; line++) begin
+      if (command_of(line) != CMD_RESET) continue;
+      if (argument_of(line) < 2) begin
+        report_error($sformatf("%s line %0d: reset of %0d cycles is below the minimum of 2", stim_path, line, argument_of(line)));
+      end
+      if (before_rise_of(line) && (line == 0 || command_of(line - 1) != CMD_RESET)) begin
+        report_error($sformatf("%s line %0d: a reset placed before desc_ready's rise must follow a reset", stim_path, line));
+      end
+    end
     if (errors != 0) finish_run();
 
     // Drain targets, watchdog and cycle cap
@@ -246,7 +275,7 @@ module ldm_tb;
       records_before[line] = pending;
       case (command_of(line))
         CMD_BEAT: cycle_cap += longint'(argument_of(line)) + 64'd40;
-        CMD_RESET: cycle_cap += longint'(argument_of(line)) + 64'd600;
+        CMD_RESET: cycle_cap += longint'(argument_of(line)) + longint'(reset_wait_of(line)) + 64'd600;
         CMD_HOLD: begin
           cycle_cap += longint'(argument_of(line));
           if (argument_of(line) > max_hold) max_hold = argument_of(line);
@@ -362,12 +391,36 @@ module ldm_tb;
           last_take <= cycle;
         end
         CMD_RESET: begin
-          if (argument < 2) report_error($sformatf("stim line %0d: reset of %0d cycles is below the minimum of 2", line, argument));
+          int wait_cycles;
+          bit offer;
+          wait_cycles = reset_wait_of(line);
+          offer = before_rise_of(line) && line + 1 < stim_lines && command_of(line + 1) == CMD_BEAT;
           driver_state = $sformatf("reset at stim line %0d", line);
           go_idle();
 
-          // A reset that follows a reset waits one rising edge, so that the two never merge.
-          if (line > 0 && command_of(line - 1) == CMD_RESET) @(posedge clk);
+          // A reset placed before desc_ready's rise lands that many cycles ahead of the rise that
+          // the first release gave, and the monitor checks that it did. Meanwhile the next beat is
+          // offered, as a processor that does not watch the reset would.
+          if (before_rise_of(line)) begin
+            if (first_rise < 0) report_error($sformatf("stim line %0d: no release has been timed yet", line));
+            wait_cycles = int'(first_rise) - wait_cycles;
+            if (wait_cycles < 1) report_error($sformatf("stim line %0d: reset would land %0d cycles after release", line, wait_cycles));
+            landing_line = line;
+            landing_offset = wait_cycles;
+          end else if (wait_cycles == 0 && line > 0 && command_of(line - 1) == CMD_RESET) begin
+            // A reset that follows a reset waits one rising edge, so that the two never merge.
+            wait_cycles = 1;
+          end
+          repeat (wait_cycles) begin
+            if (offer) begin
+              drive_valid = 1'b1;
+              drive_data = stimulus[line + 1][255:0];
+              drive_side = stimulus[line + 1][271:256];
+            end else begin
+              go_idle();
+            end
+            @(posedge clk);
+          end
           drive_rst_n = 1'b0;
           reset_line <= line;
           repeat (argument) @(posedge clk);
@@ -416,6 +469,18 @@ module ldm_tb;
       if (!rst_n) begin
         if (desc_ready) report_error("desc_ready high during reset");
         if (res_valid) report_error("res_valid high during reset");
+
+        // Landing of a reset placed before desc_ready's rise
+        if (previous_rst_n && landing_offset >= 0) begin
+          if (initialized || since_release != landing_offset) begin
+            report_error($sformatf("reset of stim line %0d landed %0d cycles after release with desc_ready %s, not %0d cycles after release with desc_ready still low",
+                                   landing_line, since_release, initialized ? "risen" : "low", landing_offset));
+          end else begin
+            $display("note: reset of stim line %0d landed %0d cycles after release, %0d ahead of desc_ready's rise at %0d",
+                     landing_line, since_release, first_rise - since_release, first_rise);
+          end
+          landing_offset = -1;
+        end
         while (index < expect_lines && expect_line(index) < reset_line) begin
           $display("note: record %0d of stim line %0d lost to the reset at stim line %0d",
                    index, expect_line(index), reset_line);
@@ -433,6 +498,19 @@ module ldm_tb;
             initialized <= 1'b1;
             $display("note: desc_ready rose %0d cycles after the first rising edge with rst_n high",
                      since_release - 1);
+
+            // The clear writes one word a cycle, so desc_ready cannot rise before the edge of the
+            // 512th write. Every release must take as long as the first, or a reset placed by its
+            // count would not land where it was meant to.
+            if (since_release - 1 < longint'(INIT_MINIMUM)) begin
+              report_error($sformatf("desc_ready rose %0d cycles after release, before a 512-cycle clear can end",
+                                     since_release - 1));
+            end
+            if (first_rise < 0) first_rise = since_release - 1;
+            else if (since_release - 1 != first_rise) begin
+              report_error($sformatf("desc_ready rose %0d cycles after release, the first release took %0d",
+                                     since_release - 1, first_rise));
+            end
           end else if (since_release >= longint'(INIT_LIMIT) + 64'd1 && !init_late) begin
             report_error($sformatf("desc_ready still low %0d cycles after the first rising edge with rst_n high (limit %0d)",
                                    since_release, INIT_LIMIT));
@@ -485,6 +563,11 @@ module ldm_tb;
                            expect_line(earlier));
                   break;
                 end
+              end
+            end
+            if (res_data === want && !want[11] && want[10:8] == 3'd6) begin
+              for (int bin = 0; bin < 6; bin++) begin
+                if (int'(want[32 + 16*bin +: 16]) > bin_peak[want[17:16]][bin]) bin_peak[want[17:16]][bin] = int'(want[32 + 16*bin +: 16]);
               end
             end
             arrival_edge[index] = cycle;
@@ -555,9 +638,31 @@ module ldm_tb;
       report_error($sformatf("run ended with %0d of %0d records", next_record, expect_lines));
     end
     $display("latency of %0d records with nothing queued ahead: %0d to %0d cycles", uncontended, fastest, slowest);
+    histogram_reach();
     if (workload) workload_figures();
     $display("FIGURE cycles %0d", cycle);
     finish_run();
+  endtask
+
+  // Histogram reach
+  // A bin read as N has counted through every value below N, so its bit k has been set once
+  // N is 2^k or more. Bits 9 to 15 are all reached at 32,768.
+  task automatic histogram_reach();
+    int reached = 0;
+    bit [3:0] slices = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int bin = 0; bin < 6; bin++) begin
+        if (bin_peak[slice][bin] >= 512) begin
+          $display("note: slice %0d bin %0d read as %0d at most, bits 9 to %0d reached", slice, bin,
+                   bin_peak[slice][bin], $clog2(bin_peak[slice][bin] + 1) - 1);
+        end
+        if (bin_peak[slice][bin] >= 32768) begin
+          reached++;
+          slices[slice] = 1'b1;
+        end
+      end
+    end
+    $display("histogram bits 9 to 15 reached in %0d bins of %0d slices", reached, $countones(slices));
   endtask
 
   task automatic workload_figures();
