@@ -7,9 +7,10 @@ source flow/common/timing_report.tcl
 source flow/common/electrical_repair.tcl
 
 set out $::env(SLICE_BUILD)
-read_db $out/8_finish.odb
+set round $::env(ECO_ROUND)
+set source [expr {$round == 1 ? "8_finish" : "final"}]
+read_db $out/$source.odb
 set ::clock_tree_built 1
-set ::test_controls_free 1
 read_sdc $::env(SLICE_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -37,6 +38,19 @@ proc worst {side} {
   return $slack
 }
 
+# The ECO times the functional mode as sign-off does, with scan_en and test_mode held low. Sign-off's
+# shift mode holds test_mode high and leaves scan_en free, so every shift path is among those timed
+# with both controls free. Hold and the electrical limits do not depend on the period, and are
+# repaired over that wider set as well. Shift setup has over 20 ns to spare at 40 ns.
+proc test_controls {state} {
+  set ports [get_ports {scan_en test_mode}]
+  if {$state eq "free"} {
+    unset_case_analysis $ports
+  } else {
+    set_case_analysis 0 $ports
+  }
+}
+
 # Gate pins that still break an antenna rule after the router's diode rounds. A diode that the
 # router joins only above the long layer protects nothing there.
 proc antenna_pins {file} {
@@ -55,16 +69,35 @@ proc antenna_pins {file} {
   return $pins
 }
 
-annotate $out/8_finish.spef
+annotate $out/$source.spef
+define_process_corner -ext_model_index 0 X
+
+# The first round repairs on a timing miss within the margins, on an antenna miss, or on a slew or
+# capacitance miss. The route that follows can load a driver past its limit again (an
+# sg13g2_sdfrbpq_1 reached 321 fF of 300 fF), so a second round, in a session of its own on the
+# final database, repairs slew and capacitance on the final wires. In the first session a repair
+# after extraction stopped with EST-0104.
 set setup [worst max]
 set hold [worst min]
-set antennas [antenna_pins $report.antennas_before.txt]
-puts [format "extracted: setup %.3f ns, hold %.3f ns" $setup $hold]
+test_controls free
+set shift_hold [worst min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+test_controls held
+set antennas [antenna_pins $report.antennas_before_$round.txt]
+puts [format "round %d: setup %.3f ns, hold %.3f ns, hold with the test controls free %.3f ns, %d slew and capacitance misses" \
+  $round $setup $hold $shift_hold $electrical]
+if {$round == 1} {
+  set needed [expr {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || min($hold, $shift_hold) < $::env(SLICE_ECO_HOLD_MARGIN) ||
+    [llength $antennas] > 0 || $electrical > 0}]
+} else {
+  set needed [expr {$electrical > 0}]
+  if {!$needed} {
+    puts "eco: no slew or capacitance miss on the final wires"
+    exit
+  }
+}
 
-# The repair runs on a timing miss within the margins, on an antenna miss, or on a slew or
-# capacitance miss
-if {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || $hold < $::env(SLICE_ECO_HOLD_MARGIN) || [llength $antennas] > 0 ||
-    [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+if {$needed} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -72,9 +105,16 @@ if {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || $hold < $::env(SLICE_ECO_HOLD_MAR
 
   remove_fillers
   global_route -start_incremental
+  test_controls free
   repair_electrical $::env(SLICE_ANTENNA_BUFFER)
-  repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN)
+  test_controls held
+  if {$round == 1} {
+    repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN)
+    test_controls free
+    repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN)
+    test_controls held
+  }
 
   # Each gate pin left over gets a buffer beside it whose larger input gate takes the long wire
   set index 0
@@ -102,31 +142,61 @@ if {$setup < $::env(SLICE_ECO_SETUP_MARGIN) || $hold < $::env(SLICE_ECO_HOLD_MAR
     }
   }
 
-  global_route -end_incremental
-
-  # Every wire goes, and the slice is routed again from a fresh global route. Keeping the wires
-  # of unchanged nets stopped the router with DRT-1231 on pins whose access points the new
-  # neighbours had taken, and a whole detailed route takes only minutes here.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  # The first round routes the whole slice again from a fresh global route. Keeping the wires of
+  # unchanged nets stopped the router with DRT-1231 on pins whose access points the new
+  # neighbours had taken, and a whole detailed route takes only minutes here. The second round
+  # only sizes a few drivers, and a whole new route of the final database overflowed beside the
+  # port registers (GRT-0116, then DRT-0352), so there only the nets of changed or moved cells are
+  # routed again.
+  if {$round == 1} {
+    global_route -end_incremental
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
     }
+    puts "eco: $rerouted nets routed again"
+    set_routing_layers -signal $::env(SLICE_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
+      -clock [join $::env(SLICE_CLOCK_LAYERS) -]
+    foreach {layer adjustment} $::env(SLICE_ROUTE_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt
+  } else {
+    set_routing_layers -signal $::env(SLICE_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
+      -clock [join $::env(SLICE_CLOCK_LAYERS) -]
+    foreach {layer adjustment} $::env(SLICE_ROUTE_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $report.congestion.rpt
   }
-  puts "eco: $rerouted nets routed again"
-  set_routing_layers -signal $::env(SLICE_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
-    -clock [join $::env(SLICE_CLOCK_LAYERS) -]
-  foreach {layer adjustment} $::env(SLICE_ROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt
 
   repair_antennas $::env(SLICE_DIODE_CELL) -iterations 5 -ratio_margin $::env(SLICE_ANTENNA_MARGIN)
 
   detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(SLICE_ROUTE_ITERATIONS) -verbose 1
-  for {set round 1} {$round <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
+  for {set pass 1} {$pass <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr pass} {
     repair_antennas $::env(SLICE_DIODE_CELL) -iterations 1 -ratio_margin $::env(SLICE_ANTENNA_MARGIN)
     detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(SLICE_ROUTE_ITERATIONS) -verbose 1
   }
@@ -155,7 +225,6 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # Extraction rewrites the router's patches, so it follows the writes
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef
 annotate $out/final.spef
@@ -168,8 +237,14 @@ report_checks -path_delay min -corner slow -group_path_count 10 -sort_by_slack -
   -digits 3 > $report.hold.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -digits 3 > $report.hold_fast.txt
+report_checks -path_delay max -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $report.setup_fast.txt
 report_worst_paths $report.worst.txt 10
+test_controls free
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $report.hold_controls_free.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.txt
+test_controls held
 
 set summary [open $report.summary.txt w]
 foreach corner $::env(CORNERS) {
@@ -180,6 +255,12 @@ foreach corner $::env(CORNERS) {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
   }
 }
+test_controls free
+foreach corner $::env(CORNERS) {
+  puts $summary [format "%-24s %.3f" hold_wns_${corner}_free_ns \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+test_controls held
 lassign [hold_buffer_area $block] hold_cells hold_area cell_area sram_hold_area
 puts $summary [format "%-24s %.0f" standard_cell_area_um2 $cell_area]
 puts $summary [format "%-24s %d" hold_buffers $hold_cells]

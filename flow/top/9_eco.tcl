@@ -9,7 +9,6 @@ source flow/common/electrical_repair.tcl
 set out $::env(TOP_BUILD)
 read_db $out/8_finish.odb
 set ::clock_tree_built 1
-set ::test_controls_free 1
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -41,6 +40,19 @@ proc worst {side} {
   return $slack
 }
 
+# The ECO times the functional mode as sign-off does, with scan_en and test_mode held low. Sign-off's
+# shift mode holds test_mode high and leaves scan_en free, so every shift path is among those timed
+# with both controls free. Hold and the electrical limits do not depend on the period, and are
+# repaired over that wider set as well. Shift setup has over 20 ns to spare at 40 ns.
+proc test_controls {state} {
+  set ports [get_ports {scan_en test_mode}]
+  if {$state eq "free"} {
+    unset_case_analysis $ports
+  } else {
+    set_case_analysis 0 $ports
+  }
+}
+
 # Gate pins that still break an antenna rule after the router's diode rounds. A diode that the
 # router joins only above the long layer protects nothing there.
 proc antenna_pins {file} {
@@ -62,8 +74,12 @@ proc antenna_pins {file} {
 annotate $out/8_finish.spef
 set setup [worst max]
 set hold [worst min]
+test_controls free
+set shift_hold [worst min]
+test_controls held
 set antennas [antenna_pins $report.antennas_before.txt]
-puts [format "extracted: setup %.3f ns, hold %.3f ns" $setup $hold]
+puts [format "extracted: setup %.3f ns, hold %.3f ns, hold with the test controls free %.3f ns" \
+  $setup $hold $shift_hold]
 
 # The repair always runs. Timing is repaired within its margins, and slew and capacitance where
 # they miss. Antenna misses that the router's diode rounds left get a buffer.
@@ -86,9 +102,12 @@ set_dont_touch [get_nets $port_nets]
 
 remove_fillers
 global_route -start_incremental
+test_controls free
 # Slew and capacitance misses are mended by sizing up the driver. A driver with no larger size,
 # such as an sg13g2_o21ai_1 in front of an SRAM pin, passes on a slow input edge, so the cells
-# that drive its slow inputs are sized up instead, for a few rounds.
+# that drive its slow inputs are sized up instead, for a few rounds. One with no larger size and
+# too much load (an sg13g2_sdfrbpq_2 at 609 fF of 600 fF) hands its load to a buffer beside it.
+set index 0
 for {set round 0} {$round < 3} {incr round} {
   foreach check {max_capacitance max_slew} {
     foreach name [electrical_violators $check] {
@@ -100,6 +119,15 @@ for {set round 0} {$round < 3} {incr round} {
       if {[size_up $cell]} {
         continue
       }
+      if {$check eq "max_capacitance"} {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(TOP_ANTENNA_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name load_buffer_$index -net_name load_net_$index
+        puts "electrical repair: buffer load_buffer_$index behind $name"
+        incr index
+        continue
+      }
       foreach input [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $input slew_max] > $::env(TOP_SRAM_PIN_SLEW)} {
           size_up [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] \
@@ -109,11 +137,15 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 }
+test_controls held
 # Setup is repaired by sizing alone. Rebuffering the scan_en tree tried to join a port net
 # (ODB-0373).
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+test_controls free
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+test_controls held
 
 # Each gate pin left over gets a buffer beside it whose larger input gate takes the long wire
 set index 0
@@ -253,8 +285,14 @@ report_checks -path_delay min -corner slow -group_path_count 10 -sort_by_slack -
   -digits 3 > $report.hold.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -digits 3 > $report.hold_fast.txt
+report_checks -path_delay max -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $report.setup_fast.txt
 report_worst_paths $report.worst.txt 10
+test_controls free
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $report.hold_controls_free.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.txt
+test_controls held
 
 set summary [open $report.summary.txt w]
 foreach corner $::env(CORNERS) {
@@ -265,6 +303,12 @@ foreach corner $::env(CORNERS) {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
   }
 }
+test_controls free
+foreach corner $::env(CORNERS) {
+  puts $summary [format "%-24s %.3f" hold_wns_${corner}_free_ns \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+test_controls held
 lassign [hold_buffer_area $block] hold_cells hold_area cell_area sram_hold_area
 puts $summary [format "%-24s %.0f" standard_cell_area_um2 $cell_area]
 puts $summary [format "%-24s %d" hold_buffers $hold_cells]
