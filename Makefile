@@ -114,7 +114,8 @@ $(SLICE_BUILD)/9_eco.sha: $(SLICE_BUILD)/8_finish.odb $(SLICE_BUILD)/8_finish.sp
 	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_eco.sha
-	$(RUN) $(SLICE_BUILD)/logs/9_eco.log $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/9_eco.tcl
+	$(RUN) $(SLICE_BUILD)/logs/9_eco.log $(SLICE_ENV) ECO_ROUND=1 $(SLICE_OPENROAD) flow/slice/9_eco.tcl
+	$(RUN) $(SLICE_BUILD)/logs/9_eco_2.log $(SLICE_ENV) ECO_ROUND=2 $(SLICE_OPENROAD) flow/slice/9_eco.tcl
 
 $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.odb ;
 
@@ -201,8 +202,10 @@ vectors-check:
 	diff -r -q -x '.*' build/vectors tests/cases
 
 # Landing checks: model, function checks of both levels, the slice through placement with
-# its floorplan check and early sign-off, and the top's early sign-off on its netlist
-ci: model-test vectors-check slice-function top-function slice-gate slice-check slice-early top-early-synth
+# its floorplan check and early sign-off, the top's early sign-off on its netlist, and the
+# top's floorplan check against the placed slice, with its bad-input run
+ci: model-test vectors-check slice-function top-function slice-gate slice-check slice-early top-early-synth \
+  top-check-placed check-top-floorplan-bad
 
 # Every level from its sources to GDS and through sign-off, the slice first, then the project's
 # own checks, the hand-off views and the cell counts. It takes hours, and runs outside CI. Each

@@ -206,6 +206,21 @@ Metal4 and 122 on TopMetal1, so the lane is less than half full.
 Every port sits on the south edge, inside the spine's width, in the pin order
 written in the integration notes.
 
+The floorplan check (``make top-check``) holds the final top to these rules
+in ``make signoff``. Each channel is measured from slice outline to slice
+outline and fails over 50 um or with any cell, macro or signal wire inside
+it. We read "about 1.6 to 1" as 1.5 to 1.7 with the long edge south, because
+with the slice outline fixed those ends stand for spines of about 410 and
+900 um, and no bank fits in a spine under 417 um. Every port must sit on the
+south edge inside the spine, west to east in the order of the pin script.
+The slices must match the table above, and banks 0 to 3 stand in R0, R180,
+MX and MY with their pins toward their slice's port band. Rows and cells
+keep a 10 um halo from every macro, the flow's blockages must be there, and
+the database's signal layers must be the flow's Metal2 to TopMetal1. CI runs
+the check on a floorplan built against an abstract of the placed slice,
+where only fixed instances are judged because the cells are not placed yet,
+and on a copy with a 60 um channel, which must fail on the channel alone.
+
 Layers and power
 ~~~~~~~~~~~~~~~~
 
@@ -277,7 +292,11 @@ shift clock and not at speed, so ``scan_en`` needs no distribution with a
 budget inside 8.57 ns. The flow reads the ``func`` constraints with both
 controls free (it sets ``::test_controls_free``), so that placement and
 repair see and mend the shift paths too, and the slice's timing models keep
-their scan arcs for the top's ``shift`` mode.
+their scan arcs for the top's ``shift`` mode. The last repair, the ECO, holds
+both controls at 0 as ``func`` does, so that it repairs setup on the paths
+that sign-off times at 8.57 ns and not on the ``scan_en`` tree. Hold and the
+slew and capacitance limits do not depend on the period, so the ECO repairs
+them once more with both controls free, which covers every ``shift`` path.
 
 The slices gate the clock of their profile registers and wide pipeline
 registers through ``ldm_clock_gate`` (sg13g2_slgcp_1, test enable from

@@ -6,7 +6,8 @@ TOP_GLOBAL_ROUTE_DB := build/ldm_top/7_global_route.odb
 CHECKS_BUILD := build/checks
 
 OWN_CHECKS := check-reset-x check-scan-shift check-flat-timing check-clock-report check-hold-area \
-  check-utilization check-tm2-spacing check-ir-sum check-congestion check-bench-figures
+  check-utilization check-tm2-spacing check-ir-sum check-congestion check-bench-figures \
+  check-top-floorplan
 
 .PHONY: own-checks $(OWN_CHECKS) check-scan-shift-placed
 
@@ -99,3 +100,55 @@ check-bench-figures:
 check-congestion:
 	python3 scripts/congestion_map.py --db $(TOP_GLOBAL_ROUTE_DB) --out $(CHECKS_BUILD)/congestion \
 	  --image $(CHECKS_BUILD)/congestion/ldm_top_congestion.png
+
+# Top floorplan check, on the final top unless TOP_CHECK_DB names another database. The
+# channel limit is the specification's, and the aspect ratio may stray 0.1 from its 1.6 to 1.
+TOP_CHECK_DB ?= $(TOP_BUILD)/final.odb
+TOP_CHECK_OUT ?= $(CHECKS_BUILD)/top_floorplan
+TOP_CHANNEL_LIMIT := 50
+TOP_ASPECT_RANGE := 1.5 1.7
+export TOP_CHANNEL_LIMIT TOP_ASPECT_RANGE
+
+.PHONY: top-check top-check-placed check-top-floorplan check-top-floorplan-bad
+
+# $(1): database, $(2): folder of the log
+top_check = mkdir -p $(2) && status=0 && \
+  { env CHECK_DB=$(1) $(OPENROAD) flow/top/check_floorplan.tcl >$(2)/check.log 2>&1 || status=$$?; } && \
+  grep -v '^\[INFO' $(2)/check.log
+
+top-check:
+	@$(call top_check,$(TOP_CHECK_DB),$(TOP_CHECK_OUT)); exit $$status
+
+check-top-floorplan: top-check
+
+# The top's floorplan against an abstract of the placed slice and the netlist of
+# top-early-synth, for CI. Each build folder is its own, so no stage of the full flow reads
+# them. The netlist is copied with its stamp, so the floorplan stage takes it as current and
+# does not synthesize again. The placed slice has no timing model, and the floorplan needs
+# none, so only the bank's Liberty is read.
+TOP_PLACED := build/top_check
+TOP_PLACED_FLOW := $(MAKE) --no-print-directory SLICE_VIEWS=$(TOP_PLACED)/slice_views \
+  SLICE_VIEW_SOURCE=$(SLICE_BUILD)/5_place.odb TOP_SLICE_LIB_SLOW= TOP_SLICE_LIB_FAST=
+
+# $(1): build folder, $(2): settings that differ from the flow's
+top_placed_floorplan = mkdir -p $(1)/logs $(1)/reports && \
+  cp -p $(TOP_BUILD)/1_synth.sha $(TOP_BUILD)/1_synth.v $(1) && \
+  $(TOP_PLACED_FLOW) TOP_BUILD=$(1) $(2) $(1)/2_floorplan.odb
+
+top-check-placed: $(SLICE_BUILD)/5_place.odb $(TOP_BUILD)/1_synth.v
+	$(call top_placed_floorplan,$(TOP_PLACED)/ldm_top)
+	@$(call top_check,$(TOP_PLACED)/ldm_top/2_floorplan.odb,$(TOP_PLACED)/ldm_top); exit $$status
+
+# The same floorplan with a 60 um channel. The check must fail with exit status 1 on the
+# channel width and on nothing else.
+TOP_PLACED_BAD := $(TOP_PLACED)/ldm_top_bad
+
+check-top-floorplan-bad: $(SLICE_BUILD)/5_place.odb $(TOP_BUILD)/1_synth.v
+	$(call top_placed_floorplan,$(TOP_PLACED_BAD),TOP_CHANNEL=60)
+	@$(call top_check,$(TOP_PLACED_BAD)/2_floorplan.odb,$(TOP_PLACED_BAD)); \
+	failed=$$(grep '^FAIL' $(TOP_PLACED_BAD)/check.log | cut -d: -f1 | tr '\n' ' '); \
+	if [ $$status -ne 1 ] || [ "$$failed" != "FAIL channel_width " ]; then \
+	  echo "FAIL check-top-floorplan-bad: exit status $$status, failed rules: $$failed"; \
+	  exit 1; \
+	fi
+	@echo "PASS check-top-floorplan-bad: the 60 um channel failed the check, and nothing else did"
