@@ -148,6 +148,30 @@ supply pins are TopMetal1 straps, described under The slice, which the
 top's TopMetal2 straps join by vias only. The 3% static drop target is split
 as 2.0% inside a slice and 1.0% in the top.
 
+Abstract
+--------
+
+The top's abstract (``ldm_top/ldm_top.lef``) blocks every layer that the
+block uses over its whole outline, from (0, 0) to (3,979.68, 2,458.68) um.
+These are Metal1 to TopMetal2 and the cut layers Via1 to TopVia2. The only
+openings are around the pins, each of which is kept clear by its layer's
+minimum spacing from the kit's technology LEF: 0.21 um around the Metal2
+signal pins and 2 um around the TopMetal2 supply ends. Every pin touches the
+outline, so the chip reaches the signal pins on Metal2 from the south and
+lands its straps on the supply ends from the east and west.
+
+No chip route may cross the block, on any layer. TopMetal2 carries nothing
+but the top's supply straps, so it is the only layer that could be shared,
+and only from east to west. The straps leave 20 um between neighbors, and a
+2 um wire that keeps the 5 um of TM2.bR from the 10 um straps on both sides
+fits on two of the 4 um TopMetal2 tracks of each gap. Of the 614 TopMetal2
+tracks, 169 run clear from the west edge to the east edge, two in each of the
+80 gaps and nine along the south and north edges (measured by hand on the
+grid of release 1.0's top, whose signals stop at TopMetal1).
+The abstract blocks these tracks as well. Opening them would take an
+abstract that blocks TopMetal2 only over the straps, with the 5 um of TM2.bR
+around each.
+
 Test
 ----
 
@@ -214,11 +238,18 @@ Pins                                                                        y (u
 
 The supply pins are the slice's own TopMetal1 straps. They run north to
 south, 4 um wide and 1,149.56 um long, 26 for VDD with centers at
-x = 50.28 + 60k um and 27 for VSS at x = 20.28 + 60k um. The abstract blocks
-Metal1 to TopMetal1 over the whole core, from (5.28, 6.995) to
-(1,599.84, 1,156.90) um, with one rectangle a layer. TopMetal2 is free, so
-the top's straps cross the slice there and drop onto the supply pins. The
-top routes no signal over a slice.
+x = 50.28 + 60k um and 27 for VSS at x = 20.28 + 60k um.
+
+The abstract blocks Metal1 to TopMetal1 and the cut layers Via1 to TopVia1
+over the whole outline, from (0, 0) to (1,599.84, 1,164.24) um. Each pin is
+kept clear by its layer's minimum spacing, 0.21 um around the Metal3 signal
+pins and 1.64 um around the TopMetal1 supply straps. The signal pins touch
+the east edge, so the top's router reaches them on Metal3 from outside the
+slice. TopVia2 and TopMetal2 are free. The top's TopMetal2 straps cross
+every slice there and drop onto its supply pins through TopVia2, and no
+other top route crosses a slice, because the top's signals stop at
+TopMetal1. The top's own flow reads this same abstract
+(``build/ldm_slice/views/ldm_slice.lef``).
 
 Budgets
 ~~~~~~~
@@ -320,8 +351,9 @@ View                   Files                              Made
 =====================  =================================  ============================================
 layout                 ``ldm_top/ldm_top.gds``            the top's streamed GDS, with the slices' GDS
                                                           in it
-abstract               ``ldm_slice/ldm_slice.lef``,       ``write_abstract_lef`` with the occupied
-                       ``ldm_top/ldm_top.lef``            layers blocked
+abstract               ``ldm_slice/ldm_slice.lef``,       ``write_abstract_lef``, with the blockage
+                       ``ldm_top/ldm_top.lef``            redrawn over the whole outline by
+                                                          ``scripts/lef_abstract.py``
 timing model           ``LEVEL_slow.lib``,                ``write_timing_model``, one corner a session
                        ``LEVEL_typ.lib``,
                        ``LEVEL_fast.lib``
@@ -333,6 +365,43 @@ netlist                ``ldm_slice/ldm_slice.v``,         ``ldm_top.v`` holds mo
 constraints            ``LEVEL.func.sdc``,                the committed SDC, resolved at the slow
                        ``LEVEL.shift.sdc``                corner
 =====================  =================================  ============================================
+
+``write_abstract_lef -bloat_occupied_layers`` blocks each layer only as far
+as the level's shapes reach, which left release 1.0's top open in a strip
+along its north edge and its slice open along three edges.
+``scripts/lef_abstract.py`` therefore rewrites the blockage of both abstracts
+as described under Abstract and The slice, and keeps the pins as written.
+``make handoff`` runs ``make check-abstracts``, which checks both abstracts
+with ``scripts/check_abstract.py`` and fails if either check fails. On each
+layer from Metal1 to the top of the level's grid (TopMetal1 for the slice,
+TopMetal2 for the top), cut layers included, the blockage and the pins grown
+by the layer's minimum spacing must cover the outline, and every open strip
+is printed with its corners. A blockage that comes closer to a pin than that
+spacing, a pin that is neither on the edge nor under free layers, a
+blockage on a layer outside the level, a missing layer, a missing outline or
+a file that cannot be read also fail the check. The slice's abstract that the
+top's flow reads gets the same check when ``make slice-views`` writes it, so
+the top is never built on an open one. ``make check-abstracts-bad`` writes
+the top's abstract as ``write_abstract_lef`` alone leaves it, from the same
+database, and passes only if the check fails on it with at least one open
+strip.
+
+On release 1.0's top abstract the check fails on all 13 layers. The seven
+routing layers are open in the same strip, 12.39 um tall, along the north
+edge, and the six cut layers are not blocked at all. Its blockage also
+covers every pin, which fails on Metal2 and TopMetal2 (the dots stand for
+the lines left out):
+
+.. code-block:: text
+
+   abstract: ldm_top (ldm_top.lef): Metal1 not covered by 1 obstruction shapes and 0 pin shapes with 0.18 um clearance, 1 open strips, 49308.2 um2  << FAIL
+   abstract: ldm_top (ldm_top.lef): Metal1 open strip (0.000, 2446.290) to (3979.680, 2458.680) um, 3979.680 x 12.390 um  << FAIL
+   abstract: ldm_top (ldm_top.lef): Via1 is missing, no obstruction and no pin  << FAIL
+   ...
+   abstract: ldm_top (ldm_top.lef): TopMetal2 open strip (0.000, 2446.290) to (3979.680, 2458.680) um, 3979.680 x 12.390 um  << FAIL
+   abstract: ldm_top (ldm_top.lef): TopMetal2 obstruction within 2 um of 162 pin shapes, first VSS  << FAIL
+   abstract: ldm_top (ldm_top.lef): 586 pin shapes, 0 neither on the edge nor under free layers
+   FAIL abstract: 22 of the figures above failed
 
 The corners are those of sign-off:
 

@@ -48,9 +48,9 @@ HANDOFF_FILES := $(HANDOFF_SLICE)/ldm_slice.lef $(HANDOFF_SLICE)/ldm_slice.v \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/ldm_top.$(mode).sdc \
     $(HANDOFF_TOP)/reports/ports_$(mode)_slow.txt $(HANDOFF_TOP)/reports/ports_$(mode)_fast.txt)
 
-.PHONY: handoff
+.PHONY: handoff check-abstracts
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) check-abstracts
 	@missing=""; \
 	for file in $(HANDOFF_FILES); do \
 	  test -s $$file || missing="$$missing $$file"; \
@@ -62,10 +62,41 @@ handoff: $(HANDOFF_FILES)
 $(HANDOFF_SLICE) $(HANDOFF_TOP):
 	@mkdir -p $@/logs $@/reports
 
+# Each abstract must block every layer of its level over the whole outline, pins and their
+# spacing aside
+ABSTRACT_CHECK := $(or $(PYTHON_EXE),python3) scripts/check_abstract.py --tech $(TECH_LEF)
+
+check-abstracts: $(HANDOFF_SLICE)/ldm_slice.lef $(HANDOFF_TOP)/ldm_top.lef
+	@failed=""; \
+	$(ABSTRACT_CHECK) --lef $(HANDOFF_SLICE)/ldm_slice.lef --layers $(SLICE_ABSTRACT_LAYERS) || failed="$$failed ldm_slice"; \
+	$(ABSTRACT_CHECK) --lef $(HANDOFF_TOP)/ldm_top.lef --layers $(TOP_ABSTRACT_LAYERS) || failed="$$failed ldm_top"; \
+	if [ -n "$$failed" ]; then echo "FAIL check-abstracts:$$failed"; exit 1; fi; \
+	echo "PASS check-abstracts"
+
+# The top's abstract as write_abstract_lef writes it, from the same database. The check must
+# fail on it with exit status 1 and print at least one open strip.
+ABSTRACT_BAD := $(CHECKS_BUILD)/abstracts_bad
+
+.PHONY: check-abstracts-bad
+
+check-abstracts-bad:
+	@mkdir -p $(ABSTRACT_BAD)
+	$(RUN) $(ABSTRACT_BAD)/lef.log env TOP_VIEW_SOURCE=$(HANDOFF_TOP_DB) TOP_VIEW=occupied \
+	  TOP_VIEW_FILE=$(ABSTRACT_BAD)/ldm_top.lef $(HANDOFF_OPENROAD) flow/handoff/top_views.tcl
+	@status=0; \
+	$(ABSTRACT_CHECK) --lef $(ABSTRACT_BAD)/ldm_top.lef --layers $(TOP_ABSTRACT_LAYERS) >$(ABSTRACT_BAD)/check.log 2>&1 \
+	  || status=$$?; \
+	grep -E 'open strip|^FAIL|^PASS' $(ABSTRACT_BAD)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'open strip' $(ABSTRACT_BAD)/check.log; then \
+	  echo "FAIL check-abstracts-bad: exit status $$status, no open strip reported"; \
+	  exit 1; \
+	fi
+	@echo "PASS check-abstracts-bad: the check failed on write_abstract_lef's own abstract of the top"
+
 # Slice
 
 $(HANDOFF_SLICE)/layout.sha: FORCE | $(HANDOFF_SLICE)
-	@$(call stamp,) $@ $(HANDOFF_SLICE_DB) flow/top/slice_views.tcl
+	@$(call stamp,) $@ $(HANDOFF_SLICE_DB) flow/top/slice_views.tcl scripts/lef_abstract.py $(TECH_LEF)
 
 $(HANDOFF_SLICE)/parasitics.sha: FORCE | $(HANDOFF_SLICE)
 	@$(call stamp,$(HANDOFF_SPEF_SETTINGS)) $@ $(HANDOFF_SLICE_SPEF) flow/common/spef_scale.py
@@ -116,7 +147,7 @@ $(HANDOFF_SLICE)/reports/ports_%_fast.txt: $(HANDOFF_SLICE)/modes.sha $(HANDOFF_
 # Top
 
 $(HANDOFF_TOP)/layout.sha: FORCE | $(HANDOFF_TOP)
-	@$(call stamp,) $@ $(HANDOFF_TOP_DB) flow/handoff/top_views.tcl
+	@$(call stamp,) $@ $(HANDOFF_TOP_DB) flow/handoff/top_views.tcl scripts/lef_abstract.py $(TECH_LEF)
 
 $(HANDOFF_TOP)/gds.sha: FORCE | $(HANDOFF_TOP)
 	@$(call stamp,) $@ $(HANDOFF_TOP_GDS)

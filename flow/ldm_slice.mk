@@ -53,6 +53,9 @@ SLICE_SRAM_STRAP_PITCH := 12.0
 export SLICE_STRAP_WIDTH SLICE_STRAP_PITCH SLICE_SRAM_STRAP_WIDTH SLICE_SRAM_STRAP_PITCH
 SLICE_PDN_SETTINGS := SLICE_STRAP_WIDTH SLICE_STRAP_PITCH SLICE_SRAM_STRAP_WIDTH SLICE_SRAM_STRAP_PITCH
 
+# Abstract: every layer of the slice, from Metal1 to the grid's TopMetal1
+SLICE_ABSTRACT_LAYERS := Metal1:TopMetal1
+
 # Placement: the port registers' fence is a strip this wide along the east edge
 SLICE_PLACE_DENSITY := 0.50
 SLICE_PORT_REGION_WIDTH := 100

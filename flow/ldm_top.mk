@@ -73,6 +73,9 @@ export TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM1_WIDTH TOP_TM1_PITCH TOP_SRAM_STRAP_WI
 TOP_PDN_SETTINGS := TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM1_WIDTH TOP_TM1_PITCH TOP_SRAM_STRAP_WIDTH \
   TOP_SRAM_STRAP_PITCH
 
+# Abstract: every layer of the top, from Metal1 to the grid's TopMetal2
+TOP_ABSTRACT_LAYERS := Metal1:TopMetal2
+
 # Placement
 TOP_PLACE_DENSITY := 0.60
 TOP_CELL_PAD := 1
@@ -304,8 +307,9 @@ top-times:
 clean-top:
 	rm -rf $(TOP_BUILD)
 
-# Slice views, from the routed slice and its extracted parasitics. The abstract covers every
-# layer that the slice uses, and each timing model is written in a session of its own corner.
+# Slice views, from the routed slice and its extracted parasitics. The abstract blocks every
+# layer that the slice uses over its whole outline, and the top is not built on one that leaves a
+# strip open. Each timing model is written in a session of its own corner.
 
 SLICE_VIEW_SOURCE := $(SLICE_BUILD)/final.odb
 SLICE_VIEW_ENV = env SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
@@ -316,9 +320,12 @@ SLICE_VIEW_ENV = env SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
 $(SLICE_VIEWS):
 	@mkdir -p $@/logs
 
-$(SLICE_VIEWS)/ldm_slice.lef: $(SLICE_VIEW_SOURCE) flow/top/slice_views.tcl | $(SLICE_VIEWS)
+$(SLICE_VIEWS)/ldm_slice.lef: $(SLICE_VIEW_SOURCE) flow/top/slice_views.tcl scripts/lef_abstract.py \
+  scripts/check_abstract.py | $(SLICE_VIEWS)
 	$(RUN) $(SLICE_VIEWS)/logs/ldm_slice_lef.log $(SLICE_VIEW_ENV) SLICE_VIEW=lef \
 	  SLICE_VIEW_FILE=$@ $(OPENROAD) flow/top/slice_views.tcl
+	$(or $(PYTHON_EXE),python3) scripts/check_abstract.py --tech $(TECH_LEF) --lef $@ --layers $(SLICE_ABSTRACT_LAYERS) \
+	  >$(SLICE_VIEWS)/logs/ldm_slice_lef_check.log || { tail -n 20 $(SLICE_VIEWS)/logs/ldm_slice_lef_check.log; exit 1; }
 
 # Each corner's parasitics are scaled as sign-off scales its own extraction
 SLICE_VIEW_FACTOR_slow := 1.12

@@ -4,7 +4,19 @@ read_db $::env(TOP_VIEW_SOURCE)
 set view $::env(TOP_VIEW)
 set out $::env(TOP_VIEW_FILE)
 
+# write_abstract_lef blocks each layer only as far as its shapes reach. The obstructions are
+# rewritten over the whole outline on every layer from the lowest to the highest in use, cut
+# layers included, with each pin kept clear by its layer's spacing.
 if {$view eq "lef"} {
+  set occupied $out.occupied
+  write_abstract_lef -bloat_occupied_layers $occupied
+  puts [exec python3 scripts/lef_abstract.py --tech $::env(TECH_LEF) --raw $occupied --out $out]
+  file delete $occupied
+  exit
+}
+
+# The abstract as write_abstract_lef leaves it, the bad input of make check-abstracts-bad
+if {$view eq "occupied"} {
   write_abstract_lef -bloat_occupied_layers $out
   exit
 }

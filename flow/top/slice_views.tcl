@@ -4,8 +4,14 @@ read_db $::env(SLICE_VIEW_SOURCE)
 set view $::env(SLICE_VIEW)
 set out $::env(SLICE_VIEW_FILE)
 
+# write_abstract_lef blocks each layer only as far as its shapes reach. The obstructions are
+# rewritten over the whole outline on every layer from the lowest to the highest in use, cut
+# layers included, with each pin kept clear by its layer's spacing.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $out
+  set occupied $out.occupied
+  write_abstract_lef -bloat_occupied_layers $occupied
+  puts [exec python3 scripts/lef_abstract.py --tech $::env(TECH_LEF) --raw $occupied --out $out]
+  file delete $occupied
   exit
 }
 

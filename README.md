@@ -105,8 +105,9 @@ Open and weaknesses (`signoff/pending` is empty):
 - the ECO's own report reads setup +0.085 ns for the slice and +0.080 ns for the top, where
   sign-off reads +0.445 ns and +0.125 ns on the same databases. We have not traced the
   difference, so the ECO's figures are pessimistic estimates;
-- the top's LEF abstract from `make handoff` has its blockage end at y = 2,446.29 um, 12.39 um
-  short of the north edge. We have not looked into why;
+- release 1.0's LEF abstracts left strips open, the top's along its north edge above
+  y = 2,446.29 um. Both abstracts are now blocked over the whole outline and checked by
+  `make check-abstracts` (`doc/integration.rst`), but no full `make signoff` has run with them yet;
 - the bench kills 29 of 30 mutants in the slice and 27 of 30 in the top (17 of 20 in control
   logic at both levels); the survivors are listed in `doc/verification.rst`.
 
@@ -125,7 +126,9 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make top-gds`, `make top-signoff` | the top to GDS against the slice's views, and its sign-off |
 | `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (101 minutes on this machine, release run of 1ae00be) |
 | `make own-checks` | the project's own checks on the final layouts |
-| `make handoff` | the views for chip integration, into `build/handoff` |
+| `make handoff` | the views for chip integration, into `build/handoff`, with `make check-abstracts` |
+| `make check-abstracts` | both hand-off abstracts blocked over their whole outline on every layer of their level |
+| `make check-abstracts-bad` | the bad-input run of the abstract check, on `write_abstract_lef`'s own abstract of the top |
 | `make cell-kinds` | cells of each level by kind |
 | `make check-flat-timing-bad` | the bad-input run of the flat timing check |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases` |
