@@ -198,11 +198,23 @@ a four-state Icarus simulation in which no control output is unknown after
 reset (R14), a scan shift through every chain of the final netlists, flat
 timing and the clock report across both levels (R5, R8), hold-buffer area
 (R9), slice utilization, TopMetal2 spacing, the summed IR drop, latency and
-throughput from the bench figures, and the top's congestion map (R6). Each
-was seen to fail on a bad input. The scan check also names every flop that
+throughput from the bench figures, the top's congestion map (R6) and the
+top's floorplan. Each was seen to fail on a bad input. The scan check also names every flop that
 is off the chains and fails on any but the two reset synchronizer stages.
 Flat timing joins each net across a slice pin into one network and fails on
 any driver left partly annotated (``make check-flat-timing-bad``).
+
+The top's floorplan check measures the channel between the south and the
+north slice of each column edge to edge (at most 50 um, and empty), the
+aspect ratio, the south pins against the spine and the written pin order,
+the orientation of every slice and bank, the keep-outs and the routing
+layers. It fails on release 1.0's layout, whose channel is 50.40 um, and
+``make check-top-floorplan-bad``, which CI runs, builds a floorplan with a
+60 um channel and expects the channel rule alone to fail. ``make handoff``
+checks both LEF abstracts against their outlines (``make check-abstracts``).
+On release 1.0's top abstract it finds a 12.39 um strip open along the north
+edge on every layer, and ``make check-abstracts-bad`` repeats that on the
+abstract as ``write_abstract_lef`` leaves it.
 
 What was run at release
 -----------------------

@@ -108,6 +108,7 @@ test_controls free
 # that drive its slow inputs are sized up instead, for a few rounds. One with no larger size and
 # too much load (an sg13g2_sdfrbpq_2 at 609 fF of 600 fF) hands its load to a buffer beside it.
 set index 0
+set buffered {}
 for {set round 0} {$round < 3} {incr round} {
   foreach check {max_capacitance max_slew} {
     foreach name [electrical_violators $check] {
@@ -119,13 +120,18 @@ for {set round 0} {$round < 3} {incr round} {
       if {[size_up $cell]} {
         continue
       }
+      # The driver's old wire stays annotated after the buffer takes its load, so a driver is
+      # buffered once only
       if {$check eq "max_capacitance"} {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell $::env(TOP_ANTENNA_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name load_buffer_$index -net_name load_net_$index
-        puts "electrical repair: buffer load_buffer_$index behind $name"
-        incr index
+        if {[get_full_name $pin] ni $buffered} {
+          lappend buffered [get_full_name $pin]
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+          insert_buffer -buffer_cell $::env(TOP_ANTENNA_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name load_buffer_$index -net_name load_net_$index
+          puts "electrical repair: buffer load_buffer_$index behind $name"
+          incr index
+        }
         continue
       }
       foreach input [get_pins -of_objects $cell -filter "direction == input"] {
