@@ -71,6 +71,48 @@ proc antenna_pins {file} {
   return $pins
 }
 
+# The ECO's detailed route can stop on a pin that a new neighbour left without an access point,
+# on a net that the ECO did not touch (DRT-1231 at u_framer.header_profile[3]$_DFFE_PP_/SCD).
+# The nets of that pin's cell then get new guides and are routed again, for a few rounds.
+proc route_details {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) \
+      -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {$attempt > 4 || [llength $pins] == 0} {
+      error "detailed route failed: $message"
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map [list "\\" ""] $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "detailed route failed at $pin, whose cell is not found"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: nets of [$inst getName] routed again, $pin had no access point"
+    }
+    global_route -end_incremental
+  }
+}
+
 annotate $out/8_finish.spef
 set setup [worst max]
 set hold [worst min]
@@ -203,10 +245,10 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 
 repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+route_details $report.drc.rpt
 for {set round 1} {$round <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
   repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+  route_details $report.drc.rpt
 }
 set stream [open $report.drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
@@ -280,7 +322,7 @@ for {set round 0} {1} {incr round} {
   global_route -end_incremental -congestion_report_file $report.congestion_open.rpt
   # The fill stays in place: filler_placement after extraction placed none, and the gaps broke
   # NW.b and pSD.b
-  detailed_route -output_drc $report.drc_open.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+  route_details $report.drc_open.rpt
 }
 
 # Reports with extracted parasitics
