@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the team that places madocite-ldm in the switch. The
-block is ``ldm_top``, a hard macro of 3,979.68 by 2,458.68 um with four
+block is ``ldm_top``, a hard macro of 3,979.68 by 2,458.26 um with four
 copies of the hardened ``ldm_slice`` inside. Its ports, packet formats and
 reset rules are specified in *Interface of madocite-ldm*. The views that go
 with it are built by ``make handoff`` into ``build/handoff`` and are listed
@@ -47,6 +47,12 @@ described under Test, signed them off, ran the project's own checks and then
 come from the same run. Each figure below names the target or report that
 made it. The release run of commit 1ae00be, which is release 1.0, built
 byte-identical databases and gave the same figures.
+
+Since release 1.0 the channel between the slices is 49.98 um in place of
+50.4 um, which makes the block 0.42 um lower, and both abstracts block every
+layer over the whole outline. The outline and the Abstract section describe
+that layout (commit 6a21a40). Its release run has not completed, so every
+other figure here is still release 1.0's.
 
 Each arrival figure is the clock arrival at a register's clock pin with the
 mode's SDC as committed, the ports driven by sg13g2_buf_4, the 5% early and
@@ -152,7 +158,7 @@ Abstract
 --------
 
 The top's abstract (``ldm_top/ldm_top.lef``) blocks every layer that the
-block uses over its whole outline, from (0, 0) to (3,979.68, 2,458.68) um.
+block uses over its whole outline, from (0, 0) to (3,979.68, 2,458.26) um.
 These are Metal1 to TopMetal2 and the cut layers Via1 to TopVia2. The only
 openings are around the pins, each of which is kept clear by its layer's
 minimum spacing from the kit's technology LEF: 0.21 um around the Metal2

@@ -260,8 +260,10 @@ tree, 0.384 ns at sign-off). The slice's clock nets are therefore routed on
 Metal4 and Metal5 and the tree is built against Metal4's resistance. After the
 tree, a leaf balance puts one buffer in front of the registers of any clock
 net whose edge comes more than 0.1 ns ahead of the latest net, for up to three
-rounds. In the release run it added 592 buffers and about 0.1 ns of
-insertion, and the slice's spread at sign-off is 0.169 ns.
+rounds. In the release run of 1.0 it added 592 buffers and about 0.1 ns of
+insertion, and the slice's spread at sign-off was 0.169 ns. The ECO that
+times the functional mode as sign-off does routes the slice differently, and
+the spread is 0.203 ns in the clean run of commit 6a21a40.
 
 We measure skew as the latest late arrival minus the earliest early arrival
 over every flop and SRAM clock pin of both levels, at the slow corner with the

@@ -185,8 +185,11 @@ asserted. Silicon resets them either way. The bench could not see this on
 the RTL, since its RTL runs start from zeros.
 
 The resets inside the clear, the resets in each cycle after a last beat and
-the second half of ``test=saturate`` came after the release and have run on
-the RTL only. They add about 2.5 s to one pass of the twelve runs on the RTL
+the second half of ``test=saturate`` came after release 1.0. In the clean
+run of commit 6a21a40 they ran with the other runs on the slice's
+synthesized and final netlists, from all four starts, and passed. That run
+stopped before the top's sign-off, so the top's netlists have not run them
+yet. They add about 2.5 s to one pass of the twelve runs on the RTL
 (3.3 s before, 5.8 s after, one thread), mostly in ``test=saturate``, which
 has twice as many cycles as before.
 

@@ -42,4 +42,11 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
 2026-12-25     top        e666df2     sign-off       +0.125 ns   0           +0.030 ns   0         0      302,765 um2   2026-12-25-release
 2026-12-25     slice      1ae00be     sign-off       +0.445 ns   0           +0.031 ns   0         0      382,976 um2   2026-12-25-release
 2026-12-25     top        1ae00be     sign-off       +0.125 ns   0           +0.030 ns   0         0      302,765 um2   2026-12-25-release
+2026-12-26     slice      f37c8b9     sign-off       +0.550 ns   0           +0.026 ns   0         0      382,838 um2   2026-12-26-eco-timing
+                                                                                                                        (clean run, PASS)
+2026-12-26     top        trial       sign-off       +0.168 ns   0           +0.040 ns   0         --     --            2026-12-26-eco-timing
+                                                                                                                        (FAIL: capacitance;
+                                                                                                                        stopped in DRC)
+2026-12-26     top        f37c8b9     ECO            --          --          --          --        --     --            2026-12-26-eco-timing
+                                                                                                                        (trial, DRT-1231)
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================

@@ -25,6 +25,34 @@ digit for digit, to those of the first release run, of commit e666df2. The two c
 only in the sign-off rows, the pending list, the cell count's name patterns and the picture
 script (`runs/2026-12-25-release.rst`). No item is open in `signoff/pending`.
 
+## Since release 1.0
+
+Main holds the work toward release 1.1. Its release run has not completed, so the signed-off
+release is still 1.0 and the targets below are release 1.0's, except the rows marked as
+measured on the current floorplan. What changed:
+
+- the channel between the south and north slice of each column is 49.98 um (119 Metal3
+  tracks), within the 50 um of the requirements, and the top's floorplan is checked
+  (`make check-top-floorplan`, also in CI on a floorplan against the placed slice). The check
+  fails on release 1.0's layout, whose channel is 50.40 um;
+- both LEF abstracts block every layer of their level over the whole outline, and
+  `make handoff` checks them (`make check-abstracts`). Release 1.0's top abstract fails it
+  with a 12.39 um strip open along the north edge on every layer (`doc/integration.rst`);
+- the ECO times the functional mode as sign-off does. Release 1.0's ECO read setup 0.335 ns
+  below sign-off at the slice because it timed `scan_en` at 8.57 ns. Now the two agree within
+  1 ps at both corners on the slice and on a trial top (`runs/2026-12-26-eco-timing.rst`);
+- the bench places a reset anywhere, also early, midway and in the last cycles of the
+  512-cycle state clear, and three bins in three slices reach histogram bit 15
+  (`doc/verification.rst`);
+- the strict antenna deck is gone. Sign-off's antenna check with the kit's deck stands, and
+  the route keeps its 40% antenna margin.
+
+The clean run of commit f37c8b9 gave **SIGNOFF PASS** for the slice (setup +0.550 ns, hold
++0.026 ns, 12.52 mW, 18,791 placed cells) before it was stopped. Its top and the later
+candidates stop in the top's ECO, whose incremental detailed route ends with DRT-1231 on a
+pin that the ECO did not touch (`runs/2026-12-26-eco-timing.rst`). That is the open item of
+release 1.1.
+
 ## Targets
 
 Each figure names the run and the commit that made it. "Release run" means `make signoff` on a
@@ -43,6 +71,9 @@ the same figures. "Sign-off" means `signoff run` on that build (`runs/2026-12-25
 | Latency, last beat to record | <= 15 cycles | 10 cycles | bench `test=workload`, `make check-bench-figures`, release run |
 | Throughput, sustained | one reply every 2 cycles | 2.00 cycles per reply | as above |
 | Static IR drop | 3% per rail (2.0% slice, 1.0% top) | 0.354% VDD, 0.346% VSS (top 0.296% + slice 0.057%, top 0.297% + slice 0.049%) | `make check-ir-sum`, release run |
+| Channel between slices, edge to edge | <= 50 um, empty | 49.98 um in both columns, empty | `make top-check` on a trial top of f37c8b9 (release 1.0: 50.40 um) |
+| Top aspect ratio, long edge south | about 1.6:1 | 1.619:1, 3,979.68 x 2,458.26 um | as above |
+| Pins | south edge, inside the spine, in the written order | 424 ports from x 1,713.60 to 2,259.84 um in the 1,639.68 to 2,340.00 um spine, in order | as above |
 | Outline | slice <= 1,904,000 um2, top <= 9,980,000 um2 | slice 1,862,598 um2 (1,599.84 x 1,164.24 um); top 9,784,760 um2 (3,979.68 x 2,458.68 um) | sign-off goals, release run |
 | Slice utilization | 52% | 53.8% | `make check-utilization`, release run |
 | Power, typical corner, workload activity | none set | slice 12.52 mW; top 84.7 mW (the four slices counted at their own run's power) | sign-off, release run |
@@ -102,12 +133,15 @@ Closed:
 - CI (`make ci`), 7 minutes 46 seconds on a clean clone of 347a457 with an empty HOME.
 
 Open and weaknesses (`signoff/pending` is empty):
-- the ECO's own report reads setup +0.085 ns for the slice and +0.080 ns for the top, where
-  sign-off reads +0.445 ns and +0.125 ns on the same databases. We have not traced the
-  difference, so the ECO's figures are pessimistic estimates;
-- release 1.0's LEF abstracts left strips open, the top's along its north edge above
-  y = 2,446.29 um. Both abstracts are now blocked over the whole outline and checked by
-  `make check-abstracts` (`doc/integration.rst`), but no full `make signoff` has run with them yet;
+- release 1.1: the top's ECO stops with DRT-1231 in its detailed route, so no top of the
+  current scripts has been finished or signed off, and `make signoff` fails there. The
+  fallback in the script routes the whole top again, which takes about as long as the route
+  stage (`runs/2026-12-26-eco-timing.rst`);
+- the new abstracts were checked on release 1.0's databases and on trial builds, and the top's
+  own flow routed its slices' pins through the new slice abstract on a trial top, but no full
+  `make signoff` has run with them yet;
+- the slice's clock spread rose from 0.169 to 0.203 ns with the new ECO (plan limit 0.35 ns);
+  the flat skew of the new layout has not been measured;
 - the bench kills 29 of 30 mutants in the slice and 27 of 30 in the top (17 of 20 in control
   logic at both levels); the survivors are listed in `doc/verification.rst`.
 
@@ -125,7 +159,9 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
 | `make top-gds`, `make top-signoff` | the top to GDS against the slice's views, and its sign-off |
 | `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (101 minutes on this machine, release run of 1ae00be) |
-| `make own-checks` | the project's own checks on the final layouts |
+| `make own-checks` | the project's own checks on the final layouts, the top's floorplan check among them |
+| `make top-check` | the top's floorplan check on `TOP_CHECK_DB` (the final top by default) |
+| `make top-check-placed`, `make check-top-floorplan-bad` | the same on a top floorplan against the placed slice, and its bad-input run with a 60 um channel (both in CI) |
 | `make handoff` | the views for chip integration, into `build/handoff`, with `make check-abstracts` |
 | `make check-abstracts` | both hand-off abstracts blocked over their whole outline on every layer of their level |
 | `make check-abstracts-bad` | the bad-input run of the abstract check, on `write_abstract_lef`'s own abstract of the top |
