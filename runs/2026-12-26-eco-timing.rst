@@ -108,17 +108,29 @@ f37c8b9 the ECO's detailed route stopped with DRT-1231 at
 ``u_framer.header_profile[3]$_DFFE_PP_/SCD``. With the cells beside every
 changed cell routed again as well (commit 6a21a40), the same database
 stopped at ``u_decode.request_payload[287]$_SDFFCE_PN0P_/SCD``. No new or
-moved cell lies within 8 um across or 4 um up and down of that flop, and
-removing the nearest new hold buffer from the database before the route did
-not clear the error. The same database without the ECO's edits routes
-without it, and ``pin_access`` before the route does not help. The fallback
+moved cell lies within 8 um across or 4 um up and down of that flop. On the
+database as the ECO leaves it just before the route, the error comes back in
+the route's first pass within three minutes, and so we tried the following
+there:
+
+- removing all seven new hold buffers, or the three new diodes, did not
+  clear it;
+- ``pin_access`` before the route did not clear it, and
+  ``detailed_route -no_pin_access`` crashed;
+- the ECO's own steps without its repairs (fill removed, incremental global
+  route, every cell locked around a legalization) route the same final
+  database without the error, as does the database without any step.
+
+So the error follows the repairs and the nets that they touch, not a cell
+beside the pin, and we have not found its cause. The fallback
 in the script (commit 89a2159 on), new guides for that cell's nets and a
 second route in the same session, starts the detailed route over the whole
 top (19,194 violations in its first pass and 6,440 after four), which takes
 about as long as the route stage, so we stopped it. The clean runs of
 f37c8b9 and 89a2159 were stopped before their top's ECO, once the trial had
-shown the error, and the clean run of 6a21a40 had not reached it when the
-session's time ran out.
+shown the error. The clean run of 6a21a40 gave SIGNOFF PASS for the slice
+(the same figures as f37c8b9's) and was stopped in the top's clock tree
+stage, since it could not have finished in the time left.
 
 The ECO still loads both corners into one session, where sign-off uses one
 session for each mode and corner, and it times ``shift`` only through the

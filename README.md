@@ -47,8 +47,9 @@ measured on the current floorplan. What changed:
 - the strict antenna deck is gone. Sign-off's antenna check with the kit's deck stands, and
   the route keeps its 40% antenna margin.
 
-The clean run of commit f37c8b9 gave **SIGNOFF PASS** for the slice (setup +0.550 ns, hold
-+0.026 ns, 12.52 mW, 18,791 placed cells) before it was stopped. Its top and the later
+The clean runs of commits f37c8b9 and 6a21a40 gave **SIGNOFF PASS** for the slice (setup
++0.550 ns, hold +0.026 ns, 12.52 mW, 18,791 placed cells, the same slice database in both)
+before they were stopped. Its top and the later
 candidates stop in the top's ECO, whose incremental detailed route ends with DRT-1231 on a
 pin that the ECO did not touch (`runs/2026-12-26-eco-timing.rst`). That is the open item of
 release 1.1.
@@ -71,7 +72,7 @@ the same figures. "Sign-off" means `signoff run` on that build (`runs/2026-12-25
 | Latency, last beat to record | <= 15 cycles | 10 cycles | bench `test=workload`, `make check-bench-figures`, release run |
 | Throughput, sustained | one reply every 2 cycles | 2.00 cycles per reply | as above |
 | Static IR drop | 3% per rail (2.0% slice, 1.0% top) | 0.354% VDD, 0.346% VSS (top 0.296% + slice 0.057%, top 0.297% + slice 0.049%) | `make check-ir-sum`, release run |
-| Channel between slices, edge to edge | <= 50 um, empty | 49.98 um in both columns, empty | `make top-check` on a trial top of f37c8b9 (release 1.0: 50.40 um) |
+| Channel between slices, edge to edge | <= 50 um, empty | 49.98 um in both columns, empty | `make top-check` on the routed top of f37c8b9 before its ECO (release 1.0: 50.40 um) |
 | Top aspect ratio, long edge south | about 1.6:1 | 1.619:1, 3,979.68 x 2,458.26 um | as above |
 | Pins | south edge, inside the spine, in the written order | 424 ports from x 1,713.60 to 2,259.84 um in the 1,639.68 to 2,340.00 um spine, in order | as above |
 | Outline | slice <= 1,904,000 um2, top <= 9,980,000 um2 | slice 1,862,598 um2 (1,599.84 x 1,164.24 um); top 9,784,760 um2 (3,979.68 x 2,458.68 um) | sign-off goals, release run |
