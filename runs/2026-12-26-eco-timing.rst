@@ -115,8 +115,10 @@ there:
 
 - removing all seven new hold buffers, or the three new diodes, did not
   clear it;
-- ``pin_access`` before the route did not clear it, and
-  ``detailed_route -no_pin_access`` crashed;
+- ``pin_access`` before the route did not clear it. It stores one access
+  point for that pin, as the routed database already holds, and leaves no
+  pin without one. ``detailed_route -min_access_points 3`` still stopped
+  there, and ``detailed_route -no_pin_access`` crashed;
 - the ECO's own steps without its repairs (fill removed, incremental global
   route, every cell locked around a legalization) route the same final
   database without the error, as does the database without any step.

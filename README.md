@@ -131,7 +131,7 @@ Closed:
   (R9), slice utilization, TopMetal2 spacing, summed IR drop, latency and throughput, the top's
   congestion map (no overflow, `runs/ldm_top_congestion.png`);
 - hand-off views (`make handoff`) and the integration notes;
-- CI (`make ci`), 7 minutes 46 seconds on a clean clone of 347a457 with an empty HOME.
+- CI (`make ci`), 626 s on a clean clone of 152dc0a with an empty HOME.
 
 Open and weaknesses (`signoff/pending` is empty):
 - release 1.1: the top's ECO stops with DRT-1231 in its detailed route, so no top of the
@@ -154,7 +154,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, and the top's `--early` run on its synthesized netlist (7 minutes 46 seconds on 4 threads, clean clone of 347a457) |
+| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, the top's `--early` run on its synthesized netlist, and the top's floorplan check against the placed slice with its bad-input run (626 s on 4 threads, clean clone of 152dc0a with an empty HOME) |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
