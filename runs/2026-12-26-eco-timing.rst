@@ -106,7 +106,8 @@ What remains
 The top of the final ECO has not been finished. On the trial top of commit
 f37c8b9 the ECO's detailed route stopped with DRT-1231 at
 ``u_framer.header_profile[3]$_DFFE_PP_/SCD``. With the cells beside every
-changed cell routed again as well (commit 6a21a40), the same database
+changed cell routed again as well (commit 6a21a40, taken out again since),
+the same database
 stopped at ``u_decode.request_payload[287]$_SDFFCE_PN0P_/SCD``. No new or
 moved cell lies within 8 um across or 4 um up and down of that flop. On the
 database as the ECO leaves it just before the route, the error comes back in

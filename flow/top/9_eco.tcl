@@ -221,52 +221,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The wires of every net on a new, resized or moved cell are routed again, and those of the
-# cells beside them. A neighbour's pin can lose its access point to a new cell, and the detailed
-# route then stops (DRT-1231 at u_framer.header_profile[3]$_DFFE_PP_/SCD).
-set changed {}
-set changed_names {}
+# The wires of every net on a new, resized or moved cell are routed again
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  lappend changed $inst
-  dict set changed_names $name 1
-}
-set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set areas {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
-    [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {![dict exists $changed_names [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    foreach area $areas {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        lappend changed $inst
-        incr neighbours
-        break
-      }
-    }
-  }
-}
-# Port nets keep their wires unless a changed cell is on them
-set touched {}
-foreach inst $changed {
-  set neighbour [expr {![dict exists $changed_names [$inst getName]]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && !($neighbour && [$net getName] in $port_nets)} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set touched [$net getName] $net
     }
   }
 }
-puts "eco: [dict size $touched] nets routed again, on [llength $changed] cells of which $neighbours are neighbours"
+puts "eco: [dict size $touched] nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
