@@ -71,9 +71,10 @@ proc antenna_pins {file} {
   return $pins
 }
 
-# The ECO's detailed route can stop on a pin that a new neighbour left without an access point,
-# on a net that the ECO did not touch (DRT-1231 at u_framer.header_profile[3]$_DFFE_PP_/SCD).
-# The nets of that pin's cell then get new guides and are routed again, for a few rounds.
+# The ECO's detailed route can stop on a pin without an access point, on a net that the ECO did
+# not touch (DRT-1231 at u_framer.header_profile[3]$_DFFE_PP_/SCD). The nets of that pin's cell
+# then get new guides and are routed again, for a few rounds. The route after such a stop starts
+# over on the whole top and takes about as long as the route stage.
 proc route_details {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
