@@ -135,17 +135,17 @@ export TOP_FILL_CELLS
 TOP_FINISH_SETTINGS := TOP_FILL_CELLS
 
 # ECO: the last repair reaches for these margins over sign-off's corner capacitance. Hold keeps
-# 20 ps for the difference between the ECO's extraction and the wires that its own incremental
-# route leaves.
+# 40 ps, as the slice's does, for the difference between the ECO's extraction and the wires of
+# its own whole new route.
 TOP_ECO_SETUP_MARGIN := 0.05
-TOP_ECO_HOLD_MARGIN := 0.02
+TOP_ECO_HOLD_MARGIN := 0.04
 TOP_SPEF_FACTORS := slow 1.12 fast 0.88
 export TOP_SPEF_FACTORS
 TOP_ANTENNA_BUFFER := sg13g2_buf_8
 export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ANTENNA_BUFFER
 TOP_ECO_SETTINGS := TOP_BACK_CORNERS TOP_MIN_LAYER TOP_MAX_LAYER TOP_ROUTE_ADJUSTMENTS TOP_ECO_SETUP_MARGIN \
   TOP_ECO_HOLD_MARGIN TOP_SPEF_FACTORS TOP_SLEW_MARGIN TOP_SRAM_PIN_SLEW TOP_FILL_CELLS TOP_DIODE_CELL TOP_ANTENNA_MARGIN TOP_ROUTE_ITERATIONS \
-  TOP_ANTENNA_BUFFER DONT_USE_CELLS
+  TOP_ANTENNA_BUFFER TOP_CONGESTION_ITERATIONS TOP_BANK_MACRO DONT_USE_CELLS
 
 # Layout: the kit's cells, the routed slice and the configuration SRAM. The SRAM layouts have
 # empty placeholder cells.

@@ -71,49 +71,6 @@ proc antenna_pins {file} {
   return $pins
 }
 
-# The ECO's detailed route can stop on a pin without an access point, on a net that the ECO did
-# not touch (DRT-1231 at u_framer.header_profile[3]$_DFFE_PP_/SCD). The nets of that pin's cell
-# then get new guides and are routed again, for a few rounds. The route after such a stop starts
-# over on the whole top and takes about as long as the route stage.
-proc route_details {drc_report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) \
-      -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      lappend pins $pin
-    }
-    if {$attempt > 4 || [llength $pins] == 0} {
-      error "detailed route failed: $message"
-    }
-    global_route -start_incremental
-    foreach pin $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map [list "\\" ""] $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "detailed route failed at $pin, whose cell is not found"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "eco: nets of [$inst getName] routed again, $pin had no access point"
-    }
-    global_route -end_incremental
-  }
-}
-
 annotate $out/8_finish.spef
 set setup [worst max]
 set hold [worst min]
@@ -132,8 +89,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Port nets keep their wires. A hold buffer put on one left its pin unreachable for the
-# incremental router (DRT-0206 on desc_data[90] and [165]), so repair works behind the port buffers.
+# Repair works behind the port buffers. A hold buffer put on a port net left its pin unreachable
+# for the incremental router (DRT-0206 on desc_data[90] and [165]).
 set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -222,34 +179,37 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The wires of every net on a new, resized or moved cell are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# The whole top is routed again from a fresh global route. Routing only the nets of new, resized
+# or moved cells stopped the detailed router with DRT-1231 on pins of untouched cells, with or
+# without their neighbours' nets routed again. A whole route takes about as long as the route
+# stage's.
+global_route -end_incremental
+unset_dont_touch [get_nets $port_nets]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-global_route -end_incremental -congestion_report_file $report.congestion.rpt
+puts "eco: $rerouted nets routed again"
 
-repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-route_details $report.drc.rpt
-for {set round 1} {$round <= 3 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
+# No Metal4 over the banks, as in the route stage
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TOP_BANK_MACRO)} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {ord::dbu_to_microns $value}] -layer Metal4 -adjustment 1.0
+  }
+}
+pin_access
+global_route -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS) -congestion_report_file $report.congestion.rpt
+repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN) -diode_only
+
+detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+for {set round 1} {$round <= 5 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
   repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-  route_details $report.drc.rpt
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 }
 set stream [open $report.drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
@@ -323,7 +283,7 @@ for {set round 0} {1} {incr round} {
   global_route -end_incremental -congestion_report_file $report.congestion_open.rpt
   # The fill stays in place: filler_placement after extraction placed none, and the gaps broke
   # NW.b and pSD.b
-  route_details $report.drc_open.rpt
+  detailed_route -output_drc $report.drc_open.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 }
 
 # Reports with extracted parasitics
