@@ -135,9 +135,10 @@ export TOP_FILL_CELLS
 TOP_FINISH_SETTINGS := TOP_FILL_CELLS
 
 # ECO: the last repair reaches for these margins over sign-off's corner capacitance. Hold keeps
-# 40 ps, as the slice's does, for the difference between the ECO's extraction and the wires of
-# its own whole new route.
-TOP_ECO_SETUP_MARGIN := 0.05
+# 40 ps, as the slice's does. With 50 ps of setup margin the second round only swapped two pins on
+# res_ready's path to u_result.res_data[18] and left +0.027 ns on the final wires; at 0.25 ns it
+# sizes up the port buffer and leaves +0.430 ns.
+TOP_ECO_SETUP_MARGIN := 0.25
 TOP_ECO_HOLD_MARGIN := 0.04
 TOP_SPEF_FACTORS := slow 1.12 fast 0.88
 export TOP_SPEF_FACTORS
@@ -259,7 +260,8 @@ $(TOP_BUILD)/9_eco.sha: $(TOP_BUILD)/8_finish.odb $(TOP_BUILD)/8_finish.spef $(T
 	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.sha
-	$(RUN) $(TOP_BUILD)/logs/9_eco.log $(TOP_BACK_ENV) $(TOP_OPENROAD) flow/top/9_eco.tcl
+	$(RUN) $(TOP_BUILD)/logs/9_eco.log $(TOP_BACK_ENV) ECO_ROUND=1 $(TOP_OPENROAD) flow/top/9_eco.tcl
+	$(RUN) $(TOP_BUILD)/logs/9_eco_2.log $(TOP_BACK_ENV) ECO_ROUND=2 $(TOP_OPENROAD) flow/top/9_eco.tcl
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
 

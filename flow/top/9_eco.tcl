@@ -7,7 +7,9 @@ source flow/common/timing_report.tcl
 source flow/common/electrical_repair.tcl
 
 set out $::env(TOP_BUILD)
-read_db $out/8_finish.odb
+set round $::env(ECO_ROUND)
+set source [expr {$round == 1 ? "8_finish" : "final"}]
+read_db $out/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -71,19 +73,25 @@ proc antenna_pins {file} {
   return $pins
 }
 
-annotate $out/8_finish.spef
+# The first round always repairs, and then routes the whole top again. That route moves timing
+# (res_ready to u_result.res_data[18] went from +0.207 to between -0.095 and +0.019 ns in two
+# trials), so a second round, in a session of its own on the final database, repairs what is
+# missed on the final wires and routes again only the nets of changed cells.
+annotate $out/$source.spef
 set setup [worst max]
 set hold [worst min]
 test_controls free
 set shift_hold [worst min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 test_controls held
-set antennas [antenna_pins $report.antennas_before.txt]
-puts [format "extracted: setup %.3f ns, hold %.3f ns, hold with the test controls free %.3f ns" \
-  $setup $hold $shift_hold]
-
-# The repair always runs. Timing is repaired within its margins, and slew and capacitance where
-# they miss. Antenna misses that the router's diode rounds left get a buffer.
-puts "capacitance violations: [sta::max_capacitance_violation_count]"
+set antennas [antenna_pins $report.antennas_before_$round.txt]
+puts [format "round %d: setup %.3f ns, hold %.3f ns, hold with the test controls free %.3f ns, %d slew and capacitance misses" \
+  $round $setup $hold $shift_hold $electrical]
+if {$round == 2 && $setup >= $::env(TOP_ECO_SETUP_MARGIN) && min($hold, $shift_hold) >= $::env(TOP_ECO_HOLD_MARGIN) &&
+    [llength $antennas] == 0 && $electrical == 0} {
+  puts "eco: nothing to repair on the final wires"
+  exit
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -109,7 +117,7 @@ test_controls free
 # too much load (an sg13g2_sdfrbpq_2 at 609 fF of 600 fF) hands its load to a buffer beside it.
 set index 0
 set buffered {}
-for {set round 0} {$round < 3} {incr round} {
+for {set sweep 0} {$sweep < 3} {incr sweep} {
   foreach check {max_capacitance max_slew} {
     foreach name [electrical_violators $check] {
       set pin [get_pins $name]
@@ -179,35 +187,60 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The whole top is routed again from a fresh global route. Routing only the nets of new, resized
-# or moved cells stopped the detailed router with DRT-1231 on pins of untouched cells, with or
-# without their neighbours' nets routed again. A whole route takes about as long as the route
-# stage's.
-global_route -end_incremental
-unset_dont_touch [get_nets $port_nets]
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# The first round routes the whole top again from a fresh global route. Routing only the nets of
+# new, resized or moved cells on the route stage's database stopped the detailed router with
+# DRT-1231 on pins of untouched cells, with or without their neighbours' nets routed again. On
+# the first round's database the second round's few nets route cleanly. A whole route takes about
+# as long as the route stage's.
+if {$round == 1} {
+  global_route -end_incremental
+  unset_dont_touch [get_nets $port_nets]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
-}
-puts "eco: $rerouted nets routed again"
+  puts "eco: $rerouted nets routed again"
 
-# No Metal4 over the banks, as in the route stage
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(TOP_BANK_MACRO)} {
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-      {ord::dbu_to_microns $value}] -layer Metal4 -adjustment 1.0
+  # No Metal4 over the banks, as in the route stage
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TOP_BANK_MACRO)} {
+      set box [$inst getBBox]
+      set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        {ord::dbu_to_microns $value}] -layer Metal4 -adjustment 1.0
+    }
   }
+  pin_access
+  global_route -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS) -congestion_report_file $report.congestion.rpt
+  repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN) -diode_only
+} else {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report.congestion_$round.rpt
+  unset_dont_touch [get_nets $port_nets]
 }
-pin_access
-global_route -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS) -congestion_report_file $report.congestion.rpt
-repair_antennas $::env(TOP_DIODE_CELL) -iterations 5 -ratio_margin $::env(TOP_ANTENNA_MARGIN) -diode_only
 
 detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
-for {set round 1} {$round <= 5 && [check_antennas -report_file $report.antennas.txt] > 0} {incr round} {
+for {set pass 1} {$pass <= 5 && [check_antennas -report_file $report.antennas.txt] > 0} {incr pass} {
   repair_antennas $::env(TOP_DIODE_CELL) -iterations 1 -ratio_margin $::env(TOP_ANTENNA_MARGIN)
   detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 }
@@ -253,7 +286,7 @@ proc partial_drivers {} {
 }
 
 define_process_corner -ext_model_index 0 X
-for {set round 0} {1} {incr round} {
+for {set attempt 0} {1} {incr attempt} {
   write_db $out/final.odb
   write_def $out/final.def
   write_verilog $out/final.v
@@ -267,7 +300,7 @@ for {set round 0} {1} {incr round} {
   if {[llength $partial] == 0} {
     break
   }
-  if {$round > 0} {
+  if {$attempt > 0} {
     file mkdir $out/scratch
     file rename -force $out/final.odb $out/scratch/9_eco.open.odb
     error "nets partly routed, by driver: $partial"
