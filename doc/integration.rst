@@ -51,8 +51,10 @@ byte-identical databases and gave the same figures.
 Since release 1.0 the channel between the slices is 49.98 um in place of
 50.4 um, which makes the block 0.42 um lower, and both abstracts block every
 layer over the whole outline. The outline and the Abstract section describe
-that layout (commit 6a21a40). Its release run has not completed, so every
-other figure here is still release 1.0's.
+that layout. Its release run, of commit f2de943, built the slice and ran
+``make handoff`` and ``make check-abstracts`` with passing results, but the
+top failed sign-off on two capacitance pins, so every other figure here is
+still release 1.0's.
 
 Each arrival figure is the clock arrival at a register's clock pin with the
 mode's SDC as committed, the ports driven by sg13g2_buf_4, the 5% early and

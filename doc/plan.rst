@@ -263,7 +263,7 @@ net whose edge comes more than 0.1 ns ahead of the latest net, for up to three
 rounds. In the release run of 1.0 it added 592 buffers and about 0.1 ns of
 insertion, and the slice's spread at sign-off was 0.169 ns. The ECO that
 times the functional mode as sign-off does routes the slice differently, and
-the spread is 0.203 ns in the clean run of commit 6a21a40.
+the spread is 0.203 ns in the release run of commit f2de943.
 
 We measure skew as the latest late arrival minus the earliest early arrival
 over every flop and SRAM clock pin of both levels, at the slow corner with the
@@ -329,16 +329,21 @@ of the 8.57 ns period. At least 0.1 ns outside is left for hold. A request
 crosses from the south band to a north slice over 2.1 to 2.5 mm, which
 buffered costs about 1 ns, well inside 4.3 ns.
 
-Each level's last repair is a scripted ECO on the routed database, timed
-with the level's own extraction scaled as sign-off scales it (1.12 at the
-slow corner, 0.88 at the fast one). The slice's ECO keeps 40 ps of hold
-margin and the top's 20 ps. The slice's margin also covers its use at the
-top, where flat analysis of a partition's paths reads a few picoseconds worse
-than the partition alone, and its hold buffers sit at the SRAM data pins,
-where they cost little. The top's margin covers the difference between the
-ECO's extraction and the wires that its own incremental route leaves. Flat
-timing and each level's sign-off agree within 10 ps on hold once the flat
-analysis joins every net across a slice pin into one network.
+Each level's last repair is a scripted ECO on the routed database, timed with
+the level's own extraction scaled as sign-off scales it (1.12 at the slow
+corner, 0.88 at the fast one). Each ECO has two rounds. The first repairs and
+then routes its whole level again, so every wire that the repair was timed on
+is replaced. The second, in a session of its own on the final database,
+repairs slew and capacitance on the new wires, at the top also setup and hold,
+and routes only the nets of the cells that it changes. Both levels keep 40 ps
+of hold margin. The top keeps 0.25 ns of setup margin, because its whole new
+route moved the path from ``res_ready`` into ``u_result.res_data`` by up to
+0.3 ns, and at 50 ps the second round only swapped pins on it. The slice keeps
+50 ps. The slice's hold margin also covers its use at the top, where flat
+analysis of a partition's paths reads a few picoseconds worse than the
+partition alone, and its hold buffers sit at the SRAM data pins, where they
+cost little. Flat timing and each level's sign-off agree within 10 ps on hold
+once the flat analysis joins every net across a slice pin into one network.
 
 Hold buffers must stay under 10% of cell area. We expect about 2% for the
 slice boundaries and about 2.3% for the SRAM inputs (1,152 data pins with two

@@ -185,11 +185,12 @@ asserted. Silicon resets them either way. The bench could not see this on
 the RTL, since its RTL runs start from zeros.
 
 The resets inside the clear, the resets in each cycle after a last beat and
-the second half of ``test=saturate`` came after release 1.0. In the clean
-run of commit 6a21a40 they ran with the other runs on the slice's
-synthesized and final netlists, from all four starts, and passed. That run
-stopped before the top's sign-off, so the top's netlists have not run them
-yet. They add about 2.5 s to one pass of the twelve runs on the RTL
+the second half of ``test=saturate`` came after release 1.0. In the release
+run of commit f2de943 they ran with the other runs on both levels'
+synthesized and final netlists, from all four starts, and passed (``gatesim``
+24 of 24 at each level). The top's final netlist there is the one that then
+failed sign-off on two capacitance pins, which the simulation does not see.
+They add about 2.5 s to one pass of the twelve runs on the RTL
 (3.3 s before, 5.8 s after, one thread), mostly in ``test=saturate``, which
 has twice as many cycles as before.
 
@@ -242,6 +243,11 @@ A second ``make signoff``, of commit 1ae00be from a clean checkout, ran end
 to end and passed, and ``signoff run --release`` passed at both levels after
 it. Its databases and figures equal the first run's exactly. This is
 release 1.0.
+
+The release run of 1.1, of commit f2de943, passed every own check and the
+slice's sign-off, and failed the top's on two capacitance pins. Its record
+is ``runs/2026-12-26-release-run.rst``. No ``signoff run --release`` or
+``--record`` followed it.
 
 Not run at release: any simulation with back-annotated delays, which the
 sign-off command does not make.

@@ -100,44 +100,89 @@ After::
   ldm_top    hold   slow      0.139     0.140  -0.001  u_bank0.u_sram.u_macro / u_bank0.u_sram.u_macro
   ldm_top    hold   fast      0.040     0.040  +0.000  u_bank1.u_sram.u_macro / u_bank1.u_sram.u_macro
 
-What remains
-------------
+The top of the release run of f2de943, whose ECO routes the whole top again
+(see below), on its final database::
 
-The top of the final ECO has not been finished. On the trial top of commit
-f37c8b9 the ECO's detailed route stopped with DRT-1231 at
+  level      check  corner      ECO  sign-off   delta  ECO endpoint / sign-off endpoint
+  ldm_top    setup  slow      0.019     0.017  +0.002  u_result.res_data[18]$_DFFE_PP_ / u_result.res_data[18]$_DFFE_PP_
+  ldm_top    setup  fast      3.005     3.004  +0.001  u_result.res_data[18]$_DFFE_PP_ / u_result.res_data[18]$_DFFE_PP_
+  ldm_top    hold   slow      0.200     0.200  +0.000  u_bank0.u_sram.u_macro / u_bank0.u_sram.u_macro
+  ldm_top    hold   fast      0.017     0.017  +0.000  u_bank1.u_sram.u_macro / u_bank1.u_sram.u_macro
+
+Here the ECO reads 2 ps more setup slack than sign-off at the slow corner.
+The ECO times its own extraction of the database, and sign-off extracts
+the final layout itself. We have not traced the 2 ps. The 0.25 ns setup
+margin of commit 610f739 covers it many times over.
+
+The top's ECO route
+------------------
+
+The top of the ECO above could not be finished at first. On the trial top
+of commit f37c8b9 the ECO's detailed route, which routed again only the 17
+nets of new, resized or moved cells, stopped with DRT-1231 at
 ``u_framer.header_profile[3]$_DFFE_PP_/SCD``. With the cells beside every
 changed cell routed again as well (commit 6a21a40, taken out again since),
-the same database
-stopped at ``u_decode.request_payload[287]$_SDFFCE_PN0P_/SCD``. No new or
-moved cell lies within 8 um across or 4 um up and down of that flop. On the
-database as the ECO leaves it just before the route, the error comes back in
-the route's first pass within three minutes, and so we tried the following
-there:
+the same database stopped at ``u_decode.request_payload[287]$_SDFFCE_PN0P_/SCD``.
+No new or moved cell lies within 8 um across or 4 um up and down of that
+flop. On the database as the ECO leaves it just before the route, the error
+came back in the route's first pass within three minutes, and none of the
+following cleared it:
 
-- removing all seven new hold buffers, or the three new diodes, did not
-  clear it;
-- ``pin_access`` before the route did not clear it. It stores one access
-  point for that pin, as the routed database already holds, and leaves no
-  pin without one. ``detailed_route -min_access_points 3`` still stopped
-  there, and ``detailed_route -no_pin_access`` crashed;
-- the ECO's own steps without its repairs (fill removed, incremental global
-  route, every cell locked around a legalization) route the same final
-  database without the error, as does the database without any step.
+- removing all seven new hold buffers, or the three new diodes;
+- ``pin_access`` before the route, which stores one access point for that
+  pin, as the routed database already holds, and leaves no pin without one;
+- ``detailed_route -min_access_points 3``. ``detailed_route
+  -no_pin_access`` crashed;
+- keeping Metal4 off the banks in the ECO's global route, as the route
+  stage does (the new hold buffers sit at bank data pins). The first pass
+  still had 898 violations and the second stopped at the same pin.
 
-So the error follows the repairs and the nets that they touch, not a cell
-beside the pin, and we have not found its cause. The fallback
-in the script (commit 89a2159 on), new guides for that cell's nets and a
-second route in the same session, starts the detailed route over the whole
-top (19,194 violations in its first pass and 6,440 after four), which takes
-about as long as the route stage, so we stopped it. The clean runs of
-f37c8b9 and 89a2159 were stopped before their top's ECO, once the trial had
-shown the error. The clean run of 6a21a40 gave SIGNOFF PASS for the slice
-(the same figures as f37c8b9's) and was stopped in the top's clock tree
-stage, since it could not have finished in the time left.
+The ECO's own steps without its repairs route the same database cleanly,
+but the first pass then still shows 51 spacing violations on the clock
+nets along the spine, which the route stage's own session never had. So
+the stop follows the repairs on a database that the router reads back, and
+we have not found its cause.
+
+Commit f2de943 therefore routes the whole top again from a fresh global
+route after the repair, as the slice's first round does. On the routed top
+of the current scripts (the same ``8_finish.odb`` as in the release run) it
+routed cleanly: 13,196 violations in the first pass and none after 22
+(59 minutes), then four rounds of diodes and routing until no antenna
+violation was left, 4,837 s for the stage on 7 threads. It keeps
+40 ps of hold margin, like the slice, for the new wires. The new route moves
+timing, though:
+
+==========================  ==========  ==========  ==========
+Trial (7 threads)           setup slow  hold fast   hold buffers
+==========================  ==========  ==========  ==========
+before the ECO              +0.207 ns   -0.028 ns   273
+whole route, margins as
+committed                   +0.019 ns   +0.017 ns   289
+whole route, setup margin
+0.25 ns                     -0.095 ns   +0.020 ns   289
+second round on the latter  +0.430 ns   +0.048 ns   291
+==========================  ==========  ==========  ==========
+
+The worst path in every row is ``res_ready`` into
+``u_result.res_data[18]$_DFFE_PP_/D``. Its port buffer ``input11574``, an
+``sg13g2_buf_2`` with 12 loads, drove 166 fF before the ECO and 223 fF and
+245 fF after the two new routes, which cost up to 0.3 ns along the path.
+With a 0.25 ns setup margin the ECO only swapped two pins on that path
+before the route, so a larger margin does not help. A second round in a
+session of its own on the ECO's final database, as the slice has, sized
+``input11574`` up to ``sg13g2_buf_4``, added two hold buffers, sized two
+drivers over their capacitance limit and routed the 10 nets of those cells
+again. It routed cleanly in four passes (184 s) with no DRT-1231, so the
+stop above belongs to the route stage's database and not to an incremental
+route as such.
+
+Remaining differences
+---------------------
 
 The ECO still loads both corners into one session, where sign-off uses one
 session for each mode and corner, and it times ``shift`` only through the
 controls-free hold and electrical repair, not at the 40 ns shift period.
-Shift setup has over 25 ns to spare at both levels. Sign-off also extracts
+Shift setup has over 24 ns to spare at both levels. Sign-off also extracts
 the layout afresh, where the ECO reads its own extraction. Within these
-tables the two agree to 1 ps.
+tables the two agree to 2 ps. Where the ECO reads more slack than
+sign-off, it is by 1 or 2 ps.

@@ -49,4 +49,17 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
                                                                                                                         stopped in DRC)
 2026-12-26     top        f37c8b9     ECO            --          --          --          --        --     --            2026-12-26-eco-timing
                                                                                                                         (trial, DRT-1231)
+2026-12-26     top        f2de943     ECO            +0.019 ns   0           +0.017 ns   --        0      305,186 um2   2026-12-26-eco-timing
+                                                                                                                        (trial, whole new
+                                                                                                                        route, 7 threads)
+2026-12-26     slice      f2de943     sign-off       +0.550 ns   0           +0.026 ns   0         0      382,838 um2   2026-12-26-release-run
+                                                                                                                        (release run, PASS)
+2026-12-26     top        f2de943     sign-off       +0.017 ns   0           +0.017 ns   0         0      305,186 um2   2026-12-26-release-run
+                                                                                                                        (release run, FAIL:
+                                                                                                                        capacitance)
+2026-12-26     top        610f739     ECO            +0.430 ns   0           +0.048 ns   --        0      305,097 um2   2026-12-26-release-run
+                                                                                                                        (trial, second round)
+2026-12-26     top        610f739     sign-off       +0.432 ns   0           +0.048 ns   0         0      305,097 um2   2026-12-26-release-run
+                                                                                                                        (trial; FAIL: record
+                                                                                                                        only, setup moved)
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================

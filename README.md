@@ -25,11 +25,10 @@ digit for digit, to those of the first release run, of commit e666df2. The two c
 only in the sign-off rows, the pending list, the cell count's name patterns and the picture
 script (`runs/2026-12-25-release.rst`). No item is open in `signoff/pending`.
 
-## Since release 1.0
+## Toward release 1.1
 
-Main holds the work toward release 1.1. Its release run has not completed, so the signed-off
-release is still 1.0 and the targets below are release 1.0's, except the rows marked as
-measured on the current floorplan. What changed:
+Main holds the work toward release 1.1, which is not made yet. The signed-off release is
+still 1.0. What changed since 1.0:
 
 - the channel between the south and north slice of each column is 49.98 um (119 Metal3
   tracks), within the 50 um of the requirements, and the top's floorplan is checked
@@ -40,51 +39,66 @@ measured on the current floorplan. What changed:
   with a 12.39 um strip open along the north edge on every layer (`doc/integration.rst`);
 - the ECO times the functional mode as sign-off does. Release 1.0's ECO read setup 0.335 ns
   below sign-off at the slice because it timed `scan_en` at 8.57 ns. Now the two agree within
-  1 ps at both corners on the slice and on a trial top (`runs/2026-12-26-eco-timing.rst`);
+  2 ps at both corners and both levels (`runs/2026-12-26-eco-timing.rst`);
+- the top's ECO routes the whole top again after its repair, since an incremental route on
+  the route stage's database stopped with DRT-1231 on pins that the ECO had not touched. A
+  second round, in a session of its own, repairs what that route leaves and routes only the
+  nets of changed cells (commit 610f739);
 - the bench places a reset anywhere, also early, midway and in the last cycles of the
   512-cycle state clear, and three bins in three slices reach histogram bit 15
   (`doc/verification.rst`);
 - the strict antenna deck is gone. Sign-off's antenna check with the kit's deck stands, and
   the route keeps its 40% antenna margin.
 
-The clean runs of commits f37c8b9 and 6a21a40 gave **SIGNOFF PASS** for the slice (setup
-+0.550 ns, hold +0.026 ns, 12.52 mW, 18,791 placed cells, the same slice database in both)
-before they were stopped. Its top and the later
-candidates stop in the top's ECO, whose incremental detailed route ends with DRT-1231 on a
-pin that the ECO did not touch (`runs/2026-12-26-eco-timing.rst`). That is the open item of
-release 1.1.
+The release run of commit f2de943 (`make signoff` on a clean clone with an empty `build/`,
+3 h 21 min) gave **SIGNOFF PASS** for the slice and passed every own check, the floorplan and
+abstract checks included, `make handoff` and `make cell-kinds`. The top failed one sign-off
+check, `electrical`, on two repair buffers over 300 fF after the ECO's whole new route, and
+kept only +0.017 ns of setup (`runs/2026-12-26-release-run.rst`). Commit 610f739 adds the
+second ECO round and a 0.25 ns setup margin. On a top built from that run's route stage it
+left +0.430 ns of setup and +0.048 ns of hold with no electrical miss. `signoff run` on that
+top passed every check except `record`, since its setup slack (+0.432 ns) has moved past the
+2% band of release 1.0's row (+0.125 ns). Commit 610f739 has not run end to end, so the release
+run of 1.1 is the open item.
 
 ## Targets
 
-Each figure names the run and the commit that made it. "Release run" means `make signoff` on a
-clean checkout with an empty `build/`, of commit e666df2 and again of commit 1ae00be, which gave
-the same figures. "Sign-off" means `signoff run` on that build (`runs/2026-12-25-release.rst`).
+Each figure names the run that made it. "1.0" is the release run of commit 1ae00be (`make
+signoff` on a clean checkout with an empty `build/`, which repeated the run of e666df2 figure
+for figure, `runs/2026-12-25-release.rst`). "f2de943" is the release run of that commit
+(`runs/2026-12-26-release-run.rst`), whose top failed sign-off on two capacitance pins, so its
+top figures are not signed off. "Sign-off" means `signoff run` on the run's build.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Period, setup slack at slow corner with OCV | 8.57 ns, slack >= 0 | slice +0.445 ns; top +0.125 ns | sign-off, release run |
-| Hold slack, fast corner | >= 0 | slice +0.031 ns; top +0.030 ns | sign-off, release run |
-| Flat timing, both levels, func and shift, slow and fast | slack >= 0 | setup +0.157 ns, hold +0.030 ns (worst of the four sessions) | `make check-flat-timing`, release run |
-| Insertion delay, flat | <= 5.1 ns | 3.811 ns (latest register, in slice 1) | `make check-clock-report`, release run |
-| Skew, flat, S + 0.1 (L - C) | <= 0.7 ns | 0.463 ns | `make check-clock-report`, release run |
-| Slice's own clock spread | <= 0.35 ns (plan) | 0.169 ns | slice sign-off, release run |
-| Hold-fix buffers | < 10% of cell area | 2.03% of the cell area of the top and four slices | `make check-hold-area`, release run |
-| Latency, last beat to record | <= 15 cycles | 10 cycles | bench `test=workload`, `make check-bench-figures`, release run |
-| Throughput, sustained | one reply every 2 cycles | 2.00 cycles per reply | as above |
-| Static IR drop | 3% per rail (2.0% slice, 1.0% top) | 0.354% VDD, 0.346% VSS (top 0.296% + slice 0.057%, top 0.297% + slice 0.049%) | `make check-ir-sum`, release run |
-| Channel between slices, edge to edge | <= 50 um, empty | 49.98 um in both columns, empty | `make top-check` on the routed top of f37c8b9 before its ECO (release 1.0: 50.40 um) |
-| Top aspect ratio, long edge south | about 1.6:1 | 1.619:1, 3,979.68 x 2,458.26 um | as above |
-| Pins | south edge, inside the spine, in the written order | 424 ports from x 1,713.60 to 2,259.84 um in the 1,639.68 to 2,340.00 um spine, in order | as above |
-| Outline | slice <= 1,904,000 um2, top <= 9,980,000 um2 | slice 1,862,598 um2 (1,599.84 x 1,164.24 um); top 9,784,760 um2 (3,979.68 x 2,458.68 um) | sign-off goals, release run |
-| Slice utilization | 52% | 53.8% | `make check-utilization`, release run |
-| Power, typical corner, workload activity | none set | slice 12.52 mW; top 84.7 mW (the four slices counted at their own run's power) | sign-off, release run |
-| Size | slice about 16,000, top about 13,000 own, about 77,000 as placed | slice 18,816 placed cells; top 19,795 of its own; 95,059 as placed (see below) | `make cell-kinds`, release run |
-| DRC, LVS, antennas | clean | both levels clean | sign-off, release run |
-| Coverage | 90% of lines and branches | 99.15% / 97.80% (slice), 99.11% / 97.89% (top) | sign-off, release run |
+| Target | Limit | 1.0 | f2de943 | Run |
+|---|---|---|---|---|
+| Period, setup slack at slow corner with OCV | 8.57 ns, slack >= 0 | slice +0.445 ns; top +0.125 ns | slice +0.550 ns; top +0.017 ns | sign-off |
+| Hold slack, fast corner | >= 0 | slice +0.031 ns; top +0.030 ns | slice +0.026 ns; top +0.017 ns | sign-off |
+| Flat timing, both levels, func and shift, slow and fast | slack >= 0 | setup +0.157 ns, hold +0.030 ns | setup +0.025 ns, hold +0.017 ns | `make check-flat-timing`, worst of the four sessions |
+| Insertion delay, flat | <= 5.1 ns | 3.811 ns | 3.851 ns | `make check-clock-report`, latest register, in slice 1 |
+| Skew, flat, S + 0.1 (L - C) | <= 0.7 ns | 0.463 ns | 0.573 ns | `make check-clock-report` |
+| Slice's own clock spread | <= 0.35 ns (plan) | 0.169 ns | 0.203 ns | slice sign-off |
+| Hold-fix buffers | < 10% of cell area | 2.03% | 2.10% | `make check-hold-area`, top and four slices |
+| Latency, last beat to record | <= 15 cycles | 10 cycles | 10 cycles | bench `test=workload`, `make check-bench-figures` |
+| Throughput, sustained | one reply every 2 cycles | 2.00 cycles per reply | 2.00 cycles per reply | as above |
+| Static IR drop, top plus slice | 3% per rail (2.0% slice, 1.0% top) | 0.354% VDD, 0.346% VSS | 0.352% VDD, 0.285% VSS | `make check-ir-sum` |
+| Channel between slices, edge to edge | <= 50 um, empty | 50.40 um | 49.98 um in both columns, empty | `make top-check` on the final top |
+| Top aspect ratio, long edge south | about 1.6:1 | 1.619:1 | 1.619:1, 3,979.68 x 2,458.26 um | as above |
+| Pins | south edge, inside the spine, in the written order | 424 ports, in order | 424 ports from x 1,713.60 to 2,259.84 um in the 1,639.68 to 2,340.00 um spine, in order | as above |
+| Outline | slice <= 1,904,000 um2, top <= 9,980,000 um2 | slice 1,862,598 um2; top 9,784,760 um2 | slice 1,862,598 um2 (1,599.84 x 1,164.24 um); top 9,783,088 um2 | sign-off goals |
+| Slice utilization | 52% | 53.8% | 53.8% | `make check-utilization` |
+| Power, typical corner, workload activity | none set | slice 12.52 mW; top 84.70 mW | slice 12.52 mW; top 84.87 mW | sign-off, the four slices counted at their own run's power |
+| Size | slice about 16,000, top about 13,000 own, about 77,000 as placed | slice 18,816; top 19,795; 95,059 as placed | slice 18,791; top 20,070; 95,234 as placed | `make cell-kinds`, placed cells |
+| DRC, LVS, antennas | clean | both levels clean | both levels clean | sign-off |
+| Coverage | 90% of lines and branches | 99.15% / 97.80% (slice), 99.11% / 97.89% (top) | the same | sign-off |
+
+The 1.0 channel and pin rows were measured on release 1.0's layout by the check that 1.1
+added. Its aspect ratio is 3,979.68 x 2,458.68 um.
 
 ### Cells by kind
 
-Placed cells of the release run's final databases (`make cell-kinds`), fill left out:
+Placed cells of release 1.0's final databases (`make cell-kinds`), fill left out. The run of
+f2de943 differs only in the top's clock, repair and hold buffers and diodes (its record has the
+counts):
 
 | Kind | Slice | Top, own | Block as placed |
 |---|---|---|---|
@@ -123,7 +137,7 @@ Closed:
   times `scan_en` at the 40 ns test clock (plan, "Reset and test");
 - flat timing and the flat clock report across both levels, with the nets across each slice pin
   joined into one network (`runs/2026-12-25-closure.rst`);
-- the slice's clock spread (0.169 ns) and the flat skew (0.463 ns);
+- the slice's clock spread and the flat skew within their limits;
 - bank 2's enable slew, mended before routing;
 - pin access at the mirrored north slices (now on the Metal3 track grid);
 - own checks: four-state reset simulation (R14), scan shift through all ten chains (the two
@@ -133,16 +147,25 @@ Closed:
 - hand-off views (`make handoff`) and the integration notes;
 - CI (`make ci`), 626 s on a clean clone of 152dc0a with an empty HOME.
 
+Closed since release 1.0, in the release run of f2de943: the 49.98 um channel and the top's
+floorplan check on the final top, the full-outline abstracts checked in `make handoff`, the
+slice's sign-off with the new ECO, and every own check with the new layouts.
+
 Open and weaknesses (`signoff/pending` is empty):
-- release 1.1: the top's ECO stops with DRT-1231 in its detailed route, so no top of the
-  current scripts has been finished or signed off, and `make signoff` fails there. The
-  fallback in the script routes the whole top again, which takes about as long as the route
-  stage (`runs/2026-12-26-eco-timing.rst`);
-- the new abstracts were checked on release 1.0's databases and on trial builds, and the top's
-  own flow routed its slices' pins through the new slice abstract on a trial top, but no full
-  `make signoff` has run with them yet;
-- the slice's clock spread rose from 0.169 to 0.203 ns with the new ECO (plan limit 0.35 ns);
-  the flat skew of the new layout has not been measured;
+- release 1.1. The release run of f2de943 failed the top's sign-off on two repair buffers over
+  300 fF after the ECO's whole new route. Commit 610f739 mends it with a second ECO round,
+  which has run only on a top built from that run's route stage, not end to end
+  (`runs/2026-12-26-release-run.rst`). No row of `runs/signoff.csv` has been renewed;
+- the top's ECO takes about 65 minutes, as long as the route stage, because an incremental
+  route on the route stage's database stops with DRT-1231. We have not found why; on the
+  ECO's own final database the second round routes incrementally without it
+  (`runs/2026-12-26-eco-timing.rst`);
+- the whole new route moved `res_ready`'s path into `u_result.res_data[18]` from +0.207 to
+  between -0.095 and +0.019 ns in trials. The second round's 0.25 ns setup margin sizes up its
+  port buffer;
+- the flat skew rose from 0.463 to 0.573 ns (limit 0.7 ns) and the slice's clock spread from
+  0.169 to 0.203 ns (plan limit 0.35 ns). Part of the skew is the slice's spread; we have not
+  traced the rest;
 - the bench kills 29 of 30 mutants in the slice and 27 of 30 in the top (17 of 20 in control
   logic at both levels); the survivors are listed in `doc/verification.rst`.
 
@@ -159,7 +182,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
 | `make top-gds`, `make top-signoff` | the top to GDS against the slice's views, and its sign-off |
-| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (101 minutes on this machine, release run of 1ae00be) |
+| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (101 minutes on this machine in the release run of 1ae00be, 3 h 21 min in that of f2de943, whose top ECO routes the whole top again) |
 | `make own-checks` | the project's own checks on the final layouts, the top's floorplan check among them |
 | `make top-check` | the top's floorplan check on `TOP_CHECK_DB` (the final top by default) |
 | `make top-check-placed`, `make check-top-floorplan-bad` | the same on a top floorplan against the placed slice, and its bad-input run with a 60 um channel (both in CI) |
