@@ -174,7 +174,14 @@ session of its own on the ECO's final database, as the slice has, sized
 drivers over their capacitance limit and routed the 10 nets of those cells
 again. It routed cleanly in four passes (184 s) with no DRT-1231, so the
 stop above belongs to the route stage's database and not to an incremental
-route as such.
+route as such. One difference between the two databases, not yet tested:
+the route stage runs ``pin_access`` before its global-route repair moves
+cells, while the ECO's first round runs it after its last placement change.
+That ``pin_access`` in the ECO's session did not clear the stop speaks
+against access points stored for cells that moved after them, unless the
+command keeps points that are already stored. If the cause is found, the
+whole new route of the first round could go, which would save about an hour
+of every release run.
 
 Remaining differences
 ---------------------
