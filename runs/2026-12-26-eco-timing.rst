@@ -174,14 +174,16 @@ session of its own on the ECO's final database, as the slice has, sized
 drivers over their capacitance limit and routed the 10 nets of those cells
 again. It routed cleanly in four passes (184 s) with no DRT-1231, so the
 stop above belongs to the route stage's database and not to an incremental
-route as such. One difference between the two databases, not yet tested:
-the route stage runs ``pin_access`` before its global-route repair moves
-cells, while the ECO's first round runs it after its last placement change.
-That ``pin_access`` in the ECO's session did not clear the stop speaks
-against access points stored for cells that moved after them, unless the
-command keeps points that are already stored. If the cause is found, the
-whole new route of the first round could go, which would save about an hour
-of every release run.
+route as such. One difference between the two databases is that the route
+stage runs ``pin_access`` before its global-route repair moves cells, while
+the ECO's first round runs it after its last placement change. We tested
+whether stored access points are the cause: on the database just before
+the old ECO's route, clearing the preferred access points of all 54,201
+pins and the pin access of all 86 masters, then ``pin_access`` and the
+route, gave the same 898 violations in the first pass and the same stop at
+``u_framer.header_profile[3]$_DFFE_PP_/SCD``. So it is not that, and the
+cause is still open. Finding it would let the first round's whole new
+route go, which would save about an hour of every release run.
 
 Remaining differences
 ---------------------
