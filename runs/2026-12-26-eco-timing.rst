@@ -181,8 +181,13 @@ whether stored access points are the cause: on the database just before
 the old ECO's route, clearing the preferred access points of all 54,201
 pins and the pin access of all 86 masters, then ``pin_access`` and the
 route, gave the same 898 violations in the first pass and the same stop at
-``u_framer.header_profile[3]$_DFFE_PP_/SCD``. So it is not that, and the
-cause is still open. Finding it would let the first round's whole new
+``u_framer.header_profile[3]$_DFFE_PP_/SCD``. So it is not that. Splitting
+the old ECO's repairs (two passes of the route each, 7 threads): the hold
+repair alone (7 buffers, 3 diodes, 13 nets routed again) gave 710
+violations in the first pass and the same stop in the second, and the two
+size changes alone (4 nets) gave 240 and 238 and no stop. With no repair
+the first pass has 51. So every changed net brings dozens of violations on
+this database, and the cause is still open. Finding it would let the first round's whole new
 route go, which would save about an hour of every release run.
 
 Remaining differences

@@ -8,7 +8,7 @@ result record per packet. The top `ldm_top` holds the configuration banks, decod
 path. The hardened slice `ldm_slice` holds the per-session state of 512 sessions and is placed
 four times.
 
-![Routed top, four slices in the corners and the spine between them](runs/ldm_top_final_small.png)
+![Routed top of release 1.0, four slices in the corners and the spine between them](runs/ldm_top_final_small.png)
 
 The specification is in `doc/interface.rst` (ports, packets, records, reset) and `doc/plan.rst`
 (pipeline, floorplan, clock, budgets). `doc/design_review.rst` keeps the review findings,
