@@ -6,8 +6,8 @@ block is ``ldm_top``, a hard macro of 3,979.68 by 2,458.26 um with four
 copies of the hardened ``ldm_slice`` inside. Its ports, packet formats and
 reset rules are specified in *Interface of madocite-ldm*. The views that go
 with it are built by ``make handoff`` into ``build/handoff`` and are listed
-at the end. Every measured figure here comes from the release run of commit
-e666df2, as described under Where the figures come from.
+at the end. Every measured figure here comes from the release run of 1.1,
+as described under Where the figures come from.
 
 Pins
 ----
@@ -39,22 +39,26 @@ release run.
 Where the figures come from
 ---------------------------
 
-The measured figures in these notes come from the release run, which was
-``make signoff`` on a clean checkout of commit e666df2 with an empty
-``build/``. That run built both levels from RTL to GDS with the constraints
-described under Test, signed them off, ran the project's own checks and then
-``make handoff`` on the final databases. The sign-off figures in the README
-come from the same run. Each figure below names the target or report that
-made it. The release run of commit 1ae00be, which is release 1.0, built
-byte-identical databases and gave the same figures.
+The measured figures in these notes come from the release run of 1.1,
+which was ``make signoff`` on a clean checkout of commit 38a50ea with an
+empty ``build/``. That run built both levels from RTL to GDS with the
+constraints described under Test, ran sign-off on both, ran the project's
+own checks and then ``make handoff`` on the final databases. The sign-off
+figures in the README come from the same run. Each figure below names the
+target or report that made it, and a figure of release 1.0 is named as
+such.
 
 Since release 1.0 the channel between the slices is 49.98 um in place of
 50.4 um, which makes the block 0.42 um lower, and both abstracts block every
-layer over the whole outline. The outline and the Abstract section describe
-that layout. Its release run, of commit f2de943, built the slice and ran
-``make handoff`` and ``make check-abstracts`` with passing results, but the
-top failed sign-off on two capacitance pins, so every other figure here is
-still release 1.0's.
+layer over the whole outline. The outline and every figure here describe
+that layout, except where release 1.0 is named.
+
+The slice signed off in that run. The top's sign-off passed every check but
+``record``, which compares its figures with those recorded for release 1.0.
+Its worst setup slack of +0.432 ns lay outside the band allowed around the
+recorded +0.125 ns. ``signoff run --record`` on this same build renewed the
+rows, and at commit b71ceac, which holds them, ``signoff run --release``
+gave SIGNOFF PASS at both levels on this build.
 
 Each arrival figure is the clock arrival at a register's clock pin with the
 mode's SDC as committed, the ports driven by sg13g2_buf_4, the 5% early and
@@ -64,48 +68,48 @@ the fast one). The script is ``flow/handoff/mode.tcl``, one OpenROAD session
 for each level, mode and corner, and its reports are
 ``build/handoff/LEVEL/reports/ports_MODE_CORNER.txt``. The mean over all
 registers agrees with the release run's sign-off ``clock_arrival`` figure to
-the picosecond at both corners and both levels (slice 1.704 and 0.744 ns, top
-3.536 and 1.536 ns). Every arrival is the same in ``func`` and ``shift``.
+the picosecond at both corners and both levels (slice 1.701 and 0.745 ns, top
+3.519 and 1.539 ns). Every arrival is the same in ``func`` and ``shift``.
 
 Clock
 -----
 
 ``clk`` was timed with an sg13g2_buf_4 driving the pin, which gives it an
-input transition of 0.080 ns at the slow corner and 0.033 ns at the fast one
+input transition of 0.075 ns at the slow corner and 0.031 ns at the fast one
 (the clock pin rows of the top's port reports from ``make handoff``). A chip
 clock with a slower edge adds to the insertion delay inside the block. The
 block's own tree reaches its registers at the arrivals below, from the same
 reports. The flat insertion delay from ``clk`` to the latest register of both
-levels is 3.811 ns, at a register in ``u_slice1`` (``make check-clock-report``
+levels is 3.846 ns, at a register in ``u_slice1`` (``make check-clock-report``
 in the release run).
 
 =================================  =========  =========================  =========================
 Registers                          Count      Slow: earliest, latest,    Fast: earliest, latest,
                                               mean (ns)                  mean (ns)
 =================================  =========  =========================  =========================
-every register of the top          2,266      3.224, 3.778, 3.536        1.407, 1.665, 1.536
-behind ``desc_data``               240        3.228, 3.778, 3.507        1.410, 1.665, 1.541
-behind ``desc_side``               14         3.303, 3.757, 3.506        1.450, 1.632, 1.536
-behind ``desc_valid``              255        3.228, 3.778, 3.507        1.410, 1.665, 1.541
-driving ``desc_ready``             1          3.368, 3.723, 3.546        1.457, 1.610, 1.534
-driving ``res_data``               123        3.343, 3.744, 3.545        1.442, 1.628, 1.534
-driving ``res_valid``              1          3.373, 3.728, 3.550        1.460, 1.614, 1.537
-behind ``res_ready``               139        3.343, 3.744, 3.545        1.442, 1.628, 1.534
+every register of the top          2,266      3.160, 3.776, 3.519        1.397, 1.667, 1.539
+behind ``desc_data``               240        3.235, 3.741, 3.491        1.420, 1.667, 1.540
+behind ``desc_side``               14         3.160, 3.674, 3.451        1.397, 1.623, 1.525
+behind ``desc_valid``              255        3.160, 3.741, 3.489        1.397, 1.667, 1.539
+driving ``desc_ready``             1          3.262, 3.606, 3.434        1.440, 1.592, 1.516
+driving ``res_data``               123        3.256, 3.765, 3.550        1.439, 1.638, 1.543
+driving ``res_valid``              1          3.284, 3.630, 3.457        1.443, 1.595, 1.519
+behind ``res_ready``               139        3.256, 3.765, 3.547        1.439, 1.638, 1.543
 =================================  =========  =========================  =========================
 
 Five ``res_data`` bits (31 to 27) are tied low, and 16 ``desc_data`` bits
 and three ``desc_side`` bits are unused, so they have no register.
 
 From earliest early to latest late, the clock pins of the four configuration
-banks see 3.354 to 3.805 ns at the slow corner and 1.447 to 1.637 ns at the
-fast one, and the four slices' clock pins see 1.858 to 2.104 ns and 0.807 to
-0.908 ns. The slices' pins are earlier than the top's registers because the
+banks see 3.364 to 3.801 ns at the slow corner and 1.454 to 1.642 ns at the
+fast one, and the four slices' clock pins see 1.866 to 2.113 ns and 0.811 to
+0.916 ns. The slices' pins are earlier than the top's registers because the
 tree inside each slice adds about 1.5 ns behind its pin.
 
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean clock arrival at the block's registers (3.536 ns
+Budgets count from the mean clock arrival at the block's registers (3.519 ns
 after ``clk`` at the slow corner), so the neighbor's clock must arrive at
 about the same time as the block's own registers' clock. The figures below
 are the specification's.
@@ -174,8 +178,10 @@ and only from east to west. The straps leave 20 um between neighbors, and a
 2 um wire that keeps the 5 um of TM2.bR from the 10 um straps on both sides
 fits on two of the 4 um TopMetal2 tracks of each gap. Of the 614 TopMetal2
 tracks, 169 run clear from the west edge to the east edge, two in each of the
-80 gaps and nine along the south and north edges (measured by hand on the
-grid of release 1.0's top, whose signals stop at TopMetal1).
+80 gaps and nine along the south and north edges. We counted them by hand
+on the final DEF of the release run's top, where TopMetal2 holds only the 81
+supply straps with their vias and pins, because the top's signals stop at
+TopMetal1.
 The abstract blocks these tracks as well. Opening them would take an
 abstract that blocks TopMetal2 only over the straps, with the 5 um of TM2.bR
 around each.
@@ -305,41 +311,41 @@ first row is the mean that the budgets count from.
 Port group                       Registers             Slow: earliest,         Fast: earliest,
                                                        latest, mean (ns)       latest, mean (ns)
 ===============================  ====================  ======================  ======================
-every register of the slice      3,266                 1.554, 1.895, 1.704     0.671, 0.832, 0.744
-``req_data``                     358                   1.613, 1.895, 1.777     0.708, 0.832, 0.775
-``req_valid``                    1                     1.602, 1.771, 1.687     0.709, 0.783, 0.746
-``req_valid``                    1 clock gate          0.912, 1.009, 0.961     0.396, 0.438, 0.417
-``rsp_data``                     123                   1.603, 1.795, 1.699     0.694, 0.783, 0.740
-``rsp_valid``                    1                     1.594, 1.761, 1.677     0.702, 0.776, 0.739
-``init_done``                    1                     1.574, 1.740, 1.657     0.697, 0.771, 0.734
-``rst_n``                        1,606                 1.562, 1.863, 1.708     0.682, 0.820, 0.748
-``rst_n``                        10 clock gates        0.720, 1.007, 0.872     0.308, 0.434, 0.376
-``scan_en``                      3,266                 1.554, 1.895, 1.704     0.671, 0.832, 0.744
-``scan_en``, ``test_mode``       15 clock gates        0.595, 1.009, 0.817     0.252, 0.438, 0.352
-``scan_in``                      2                     1.612, 1.872, 1.740     0.708, 0.815, 0.761
-``scan_out``                     2                     1.593, 1.761, 1.677     0.699, 0.773, 0.736
+every register of the slice      3,266                 1.543, 1.919, 1.701     0.673, 0.848, 0.745
+``req_data``                     358                   1.621, 1.919, 1.783     0.716, 0.848, 0.779
+``req_valid``                    1                     1.604, 1.773, 1.689     0.704, 0.779, 0.742
+``req_valid``                    1 clock gate          0.917, 1.013, 0.965     0.398, 0.439, 0.418
+``rsp_data``                     123                   1.606, 1.797, 1.701     0.698, 0.787, 0.742
+``rsp_valid``                    1                     1.583, 1.749, 1.666     0.689, 0.761, 0.725
+``init_done``                    1                     1.567, 1.732, 1.649     0.689, 0.761, 0.725
+``rst_n``                        1,606                 1.564, 1.877, 1.705     0.683, 0.825, 0.748
+``rst_n``                        10 clock gates        0.712, 1.005, 0.870     0.307, 0.436, 0.377
+``scan_en``                      3,266                 1.543, 1.919, 1.701     0.673, 0.848, 0.745
+``scan_en``, ``test_mode``       15 clock gates        0.586, 1.013, 0.814     0.251, 0.439, 0.352
+``scan_in``                      2                     1.603, 1.879, 1.739     0.707, 0.819, 0.762
+``scan_out``                     2                     1.581, 1.748, 1.664     0.697, 0.770, 0.734
 ===============================  ====================  ======================  ======================
 
-The mean arrivals of the request and result registers lie within 0.08 ns of
+The mean arrivals of the request and result registers lie within 0.09 ns of
 the mean of all registers at the slow corner. A register clocked later than
 the mean gains that time for setup on an input and loses it on an output, and
-the reverse for hold. So the ``req_data`` registers, about 0.07 ns late, and
+the reverse for hold. So the ``req_data`` registers, about 0.08 ns late, and
 the ``init_done`` register, 0.05 ns early, take that time from their hold
 margin and gain it for setup. The ``req_valid``, ``rsp_valid`` and
-``rsp_data`` registers are within 0.03 ns of the mean. The clock gates sit
+``rsp_data`` registers are within 0.04 ns of the mean. The clock gates sit
 about 0.8 ns ahead of the registers, because they drive the subtrees below
 them.
 Bits 31 to 27 of ``rsp_data`` are tied low and have no register.
 
 In its own sign-off the slice's ``clk`` is driven by an sg13g2_buf_4, which
-gives a transition of 0.178 ns at the pin at the slow corner and 0.069 ns at
+gives a transition of 0.177 ns at the pin at the slow corner and 0.072 ns at
 the fast one. In the top the tap buffers give 0.061 to 0.062 ns at the slow
 corner and 0.026 ns at the fast one, so the tree behind the pin is faster
 there. Both come from the clock pin rows of the port reports. The top's
 clock-tree stage measures the tree with a buffer as strong as its taps
 (``flow/top/slice_insertion.tcl``) and with the slice's parasitics scaled as
-sign-off scales them. In the release run it found a mean of 1.553 ns at the
-slow corner and 0.695 ns at the fast one over the registers and SRAMs
+sign-off scales them. In the release run it found a mean of 1.5505 ns at the
+slow corner and 0.6945 ns at the fast one over the registers and SRAMs
 (``build/ldm_top/slice_insertion.txt``), 0.15 and 0.05 ns less than in the
 table.
 
@@ -352,7 +358,7 @@ is missing, or when a view comes out empty. Each view is rewritten when the
 content of its inputs changes. Each OpenROAD session runs on two threads, and
 ``make -j2 handoff`` runs two of them at a time. In the release run the
 target ran as a step of ``make signoff``, one session at a time, and took
-about 110 s.
+about 130 s.
 
 =====================  =================================  ============================================
 View                   Files                              Made
@@ -438,11 +444,11 @@ else to be sourced, and they name the budgets' reference as
 ``-reference_pin``, the register clock pin that is nearest the mean arrival.
 We read the slice's functional file back once in OpenROAD, on the release
 run's final database with the slow parasitics, and it gave the same worst
-setup and hold slack as the committed SDC (+0.445 and +0.129 ns). That check
+setup and hold slack as the committed SDC (+0.550 and +0.115 ns). That check
 was run by hand and is not part of the target.
 
 The flat netlist links in OpenSTA against the kit's cells and SRAMs alone,
-with all four slices defined and 439,826 leaf instances, filler and antenna
+with all four slices defined and 439,499 leaf instances, filler and antenna
 cells included (the netlist step of ``make handoff`` in the release run). For
 flat timing, read ``ldm_top_CORNER.spef`` for the top and
 ``ldm_slice_CORNER.spef`` under each ``u_sliceN`` instance.

@@ -263,7 +263,7 @@ net whose edge comes more than 0.1 ns ahead of the latest net, for up to three
 rounds. In the release run of 1.0 it added 592 buffers and about 0.1 ns of
 insertion, and the slice's spread at sign-off was 0.169 ns. The ECO that
 times the functional mode as sign-off does routes the slice differently, and
-the spread is 0.203 ns in the release run of commit f2de943.
+the spread is 0.203 ns in release 1.1.
 
 We measure skew as the latest late arrival minus the earliest early arrival
 over every flop and SRAM clock pin of both levels, at the slow corner with the
@@ -273,6 +273,11 @@ total insertion L and shared root C, that is S + 0.1 (L - C). With L = 3.5 ns
 at most 0.35 ns, the skew is 0.35 + 0.1 x 2.3 = 0.58 ns against the 0.7 ns
 target. A south-band register clocked near the root (C near 0.1 ns) would give
 0.45 + 0.34 = 0.79 ns, which is why the south band hangs after the split.
+
+In release 1.1 the flat skew is 0.562 ns. The top's tree builder hung one
+flop, ``u_framer.beat_tag[4]``, on a branch net beside four leaf buffers, so
+it is clocked 61 ps before the next register of the top and alone sets the
+earliest arrival. Without it the skew would be 0.502 ns.
 
 Reset and test
 --------------
@@ -352,7 +357,7 @@ delay cells each).
 Cells by kind
 -------------
 
-Placed cells of the release run's final databases (``make cell-kinds``),
+Placed cells of release 1.1's final databases (``make cell-kinds``),
 fill left out, against the estimates:
 
 ================  ==========  ==========  ===============
@@ -361,12 +366,12 @@ Kind              Slice       Top, own    Block as placed
 logic             8,030       7,464       39,584
 flops             3,266       2,266       15,330
 clock gates       15          0           60
-clock buffers     1,450       500         6,300
-repair buffers    2,524       3,889       13,985
-hold buffers      516         205         2,269
+clock buffers     1,450       497         6,297
+repair buffers    2,524       3,851       13,947
+hold buffers      516         291         2,355
 tie cells         2,493       2,652       12,624
-antenna diodes    522         2,819       4,907
-total             18,816      19,795      95,059
+antenna diodes    497         3,027       5,015
+total             18,791      20,048      95,212
 estimate          16,000      13,000      77,000
 ================  ==========  ==========  ===============
 

@@ -185,11 +185,10 @@ asserted. Silicon resets them either way. The bench could not see this on
 the RTL, since its RTL runs start from zeros.
 
 The resets inside the clear, the resets in each cycle after a last beat and
-the second half of ``test=saturate`` came after release 1.0. In the release
-run of commit f2de943 they ran with the other runs on both levels'
-synthesized and final netlists, from all four starts, and passed (``gatesim``
-24 of 24 at each level). The top's final netlist there is the one that then
-failed sign-off on two capacitance pins, which the simulation does not see.
+the second half of ``test=saturate`` came after release 1.0. In the build of
+release 1.1 they ran with the other runs on both levels' synthesized and
+final netlists, from all four starts, and passed (``gatesim`` 24 of 24 at
+each level).
 They add about 2.5 s to one pass of the twelve runs on the RTL
 (3.3 s before, 5.8 s after, one thread), mostly in ``test=saturate``, which
 has twice as many cycles as before.
@@ -244,10 +243,19 @@ to end and passed, and ``signoff run --release`` passed at both levels after
 it. Its databases and figures equal the first run's exactly. This is
 release 1.0.
 
-The release run of 1.1, of commit f2de943, passed every own check and the
-slice's sign-off, and failed the top's on two capacitance pins. Its record
-is ``runs/2026-12-26-release-run.rst``. No ``signoff run --release`` or
-``--record`` followed it.
+The first release run of 1.1, of commit f2de943, passed every own check and
+the slice's sign-off, and failed the top's on two capacitance pins
+(``runs/2026-12-26-release-run.rst``). Commit 38a50ea added the ECO's second
+round. ``make signoff`` on a clean checkout of it with an empty ``build/``
+ran end to end in 2 h 47 min. Every own check, ``make handoff`` and ``make
+cell-kinds`` passed, the slice's sign-off passed, and the top's passed every
+check but ``record``, because its setup slack had moved past the band of
+release 1.0's row. ``signoff run --record`` on that build gave SIGNOFF PASS
+at both levels and wrote the rows that commit b71ceac holds. At b71ceac, on
+the same build, ``make signoff`` passed end to end with every stage found
+unchanged, and ``signoff run --release`` gave SIGNOFF PASS at both levels. This
+is release 1.1 (``runs/2026-12-26-release-1.1.rst``). No second run with an
+empty ``build/`` was made at b71ceac itself.
 
 Not run at release: any simulation with back-annotated delays, which the
 sign-off command does not make.

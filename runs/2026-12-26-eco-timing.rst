@@ -115,7 +115,7 @@ the final layout itself. We have not traced the 2 ps. The 0.25 ns setup
 margin of commit 610f739 covers it many times over.
 
 The top's ECO route
-------------------
+-------------------
 
 The top of the ECO above could not be finished at first. On the trial top
 of commit f37c8b9 the ECO's detailed route, which routed again only the 17
@@ -189,6 +189,17 @@ size changes alone (4 nets) gave 240 and 238 and no stop. With no repair
 the first pass has 51. So every changed net brings dozens of violations on
 this database, and the cause is still open. Finding it would let the first round's whole new
 route go, which would save about an hour of every release run.
+
+One more probe narrows it. We read the route stage's database of the f2de943
+run back, once before the fill (``7_route.odb``) and once after it
+(``8_finish.odb``), and ran one pass of ``detailed_route`` on 3 threads with
+no change at all. Both gave the same 51 metal spacing violations, where the
+route stage's own last pass had left none. They lie on Metal2 and Metal1
+along the clock trunk in the spine (``clock_south_1_registers``, the
+``clock_fanout_*`` nets, the level-0 nets of the register trees and the
+rails beside them, x near 1,909.5 um). So the fill is not the cause, and the
+router judges wires that it reads back differently from the wires that it
+has just drawn. The repairs then add their own violations on top of that.
 
 Remaining differences
 ---------------------

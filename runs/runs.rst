@@ -62,4 +62,16 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
 2026-12-26     top        610f739     sign-off       +0.432 ns   0           +0.048 ns   0         0      305,097 um2   2026-12-26-release-run
                                                                                                                         (trial; FAIL: record
                                                                                                                         only, setup moved)
+2026-12-26     slice      38a50ea     sign-off       +0.550 ns   0           +0.026 ns   0         0      382,838 um2   2026-12-26-release-1.1
+                                                                                                                        (release build, PASS)
+2026-12-26     top        38a50ea     ECO            --          --          --          --        0      --            2026-12-26-release-1.1
+                                                                                                                        (whole new route,
+                                                                                                                        2,485 s, 8 threads)
+2026-12-26     top        38a50ea     sign-off       +0.432 ns   0           +0.048 ns   0         0      305,097 um2   2026-12-26-release-1.1
+                                                                                                                        (release build, FAIL:
+                                                                                                                        record only)
+2026-12-26     both       b71ceac     sign-off       as above    0           as above    0         0      as above      2026-12-26-release-1.1
+                                                                                                                        (same build, make
+                                                                                                                        signoff and --release:
+                                                                                                                        PASS)
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================

@@ -8,27 +8,27 @@ result record per packet. The top `ldm_top` holds the configuration banks, decod
 path. The hardened slice `ldm_slice` holds the per-session state of 512 sessions and is placed
 four times.
 
-![Routed top of release 1.0, four slices in the corners and the spine between them](runs/ldm_top_final_small.png)
+![Routed top of release 1.1, four slices in the corners and the spine between them](runs/ldm_top_final_small.png)
 
 The specification is in `doc/interface.rst` (ports, packets, records, reset) and `doc/plan.rst`
 (pipeline, floorplan, clock, budgets). `doc/design_review.rst` keeps the review findings,
 `doc/verification.rst` the test plan and what was run, and `doc/integration.rst` what chip
 integration receives.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 1ae00be. `make signoff` on a clean checkout of it, with `build/` empty,
-ran end to end in 101 minutes and ended in PASS: **SIGNOFF PASS** at both levels against the
-rows in `runs/signoff.csv`, every own check, `make handoff` and `make cell-kinds`. `signoff run
---release` then gave SIGNOFF PASS at both levels. Its databases and sign-off figures are equal,
-digit for digit, to those of the first release run, of commit e666df2. The two commits differ
-only in the sign-off rows, the pending list, the cell count's name patterns and the picture
-script (`runs/2026-12-25-release.rst`). No item is open in `signoff/pending`.
+Release 1.1 is commit b71ceac. Its build is `make signoff` on a clean checkout of commit
+38a50ea with `build/` empty, which ran end to end in 2 h 47 min. The slice gave **SIGNOFF
+PASS**. The top passed every check but `record`, since its setup slack (+0.432 ns) had moved
+past the 2% band of release 1.0's row (+0.125 ns). Every own check, `make handoff` with its
+abstract check and `make cell-kinds` passed. `signoff run --record` on that build then gave
+SIGNOFF PASS at both levels and wrote the rows of `runs/signoff.csv`. Commit b71ceac holds
+those rows and changes nothing else, so no flow input. At b71ceac, on the same build, `make
+signoff` passed end to end (its stages found their inputs unchanged and were not run again,
+and sign-off gave SIGNOFF PASS at both levels), and `signoff run --release` gave **SIGNOFF
+PASS** at both levels (`runs/2026-12-26-release-1.1.rst`). No item is open in `signoff/pending`.
 
-## Toward release 1.1
-
-Main holds the work toward release 1.1, which is not made yet. The signed-off release is
-still 1.0. What changed since 1.0:
+What changed since 1.0:
 
 - the channel between the south and north slice of each column is 49.98 um (119 Metal3
   tracks), within the 50 um of the requirements, and the top's floorplan is checked
@@ -42,52 +42,50 @@ still 1.0. What changed since 1.0:
   2 ps at both corners and both levels (`runs/2026-12-26-eco-timing.rst`);
 - the top's ECO routes the whole top again after its repair, since an incremental route on
   the route stage's database stopped with DRT-1231 on pins that the ECO had not touched. A
-  second round, in a session of its own, repairs what that route leaves and routes only the
-  nets of changed cells (commit 610f739);
+  second round, in a session of its own, repairs what that route leaves on the final wires
+  and routes only the nets of changed cells, with a 0.25 ns setup margin;
 - the bench places a reset anywhere, also early, midway and in the last cycles of the
   512-cycle state clear, and three bins in three slices reach histogram bit 15
   (`doc/verification.rst`);
 - the strict antenna deck is gone. Sign-off's antenna check with the kit's deck stands, and
   the route keeps its 40% antenna margin.
 
-The release run of commit f2de943 (`make signoff` on a clean clone with an empty `build/`,
-3 h 21 min) gave **SIGNOFF PASS** for the slice and passed every own check, the floorplan and
-abstract checks included, `make handoff` and `make cell-kinds`. The top failed one sign-off
-check, `electrical`, on two repair buffers over 300 fF after the ECO's whole new route, and
-kept only +0.017 ns of setup (`runs/2026-12-26-release-run.rst`). Commit 610f739 adds the
-second ECO round and a 0.25 ns setup margin. On a top built from that run's route stage it
-left +0.430 ns of setup and +0.048 ns of hold with no electrical miss. `signoff run` on that
-top passed every check except `record`, since its setup slack (+0.432 ns) has moved past the
-2% band of release 1.0's row (+0.125 ns). Commit 610f739 has not run end to end, so the release
-run of 1.1 is the open item.
+The RTL is unchanged since 1.0. The release run of commit f2de943, the first try at 1.1,
+failed the top's sign-off on two repair buffers over 300 fF after the ECO's whole new route
+(`runs/2026-12-26-release-run.rst`). The second ECO round mended that.
+
+## Release 1.0
+
+Release 1.0 is commit 1ae00be. `make signoff` on a clean checkout of it, with `build/` empty,
+ran end to end in 101 minutes and passed, and `signoff run --release` gave SIGNOFF PASS at
+both levels (`runs/2026-12-25-release.rst`).
 
 ## Targets
 
-Each figure names the run that made it. "1.0" is the release run of commit 1ae00be (`make
-signoff` on a clean checkout with an empty `build/`, which repeated the run of e666df2 figure
-for figure, `runs/2026-12-25-release.rst`). "f2de943" is the release run of that commit
-(`runs/2026-12-26-release-run.rst`), whose top failed sign-off on two capacitance pins, so its
-top figures are not signed off. "Sign-off" means `signoff run` on the run's build.
+Each figure names the run that made it. "1.0" is the release run of commit 1ae00be
+(`runs/2026-12-25-release.rst`). "1.1" is the build of release 1.1, `make signoff` on a clean
+checkout of 38a50ea (`runs/2026-12-26-release-1.1.rst`). "Sign-off" means `signoff run` on
+the run's build.
 
-| Target | Limit | 1.0 | f2de943 | Run |
+| Target | Limit | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
-| Period, setup slack at slow corner with OCV | 8.57 ns, slack >= 0 | slice +0.445 ns; top +0.125 ns | slice +0.550 ns; top +0.017 ns | sign-off |
-| Hold slack, fast corner | >= 0 | slice +0.031 ns; top +0.030 ns | slice +0.026 ns; top +0.017 ns | sign-off |
-| Flat timing, both levels, func and shift, slow and fast | slack >= 0 | setup +0.157 ns, hold +0.030 ns | setup +0.025 ns, hold +0.017 ns | `make check-flat-timing`, worst of the four sessions |
-| Insertion delay, flat | <= 5.1 ns | 3.811 ns | 3.851 ns | `make check-clock-report`, latest register, in slice 1 |
-| Skew, flat, S + 0.1 (L - C) | <= 0.7 ns | 0.463 ns | 0.573 ns | `make check-clock-report` |
+| Period, setup slack at slow corner with OCV | 8.57 ns, slack >= 0 | slice +0.445 ns; top +0.125 ns | slice +0.550 ns; top +0.432 ns | sign-off |
+| Hold slack, fast corner | >= 0 | slice +0.031 ns; top +0.030 ns | slice +0.026 ns; top +0.048 ns | sign-off |
+| Flat timing, both levels, func and shift, slow and fast | slack >= 0 | setup +0.157 ns, hold +0.030 ns | setup +0.443 ns, hold +0.026 ns | `make check-flat-timing`, worst of the four sessions |
+| Insertion delay, flat | <= 5.1 ns | 3.811 ns | 3.846 ns | `make check-clock-report`, latest register, in slice 1 |
+| Skew, flat, S + 0.1 (L - C) | <= 0.7 ns | 0.463 ns | 0.562 ns | `make check-clock-report` |
 | Slice's own clock spread | <= 0.35 ns (plan) | 0.169 ns | 0.203 ns | slice sign-off |
-| Hold-fix buffers | < 10% of cell area | 2.03% | 2.10% | `make check-hold-area`, top and four slices |
+| Hold-fix buffers | < 10% of cell area | 2.03% | 2.11% | `make check-hold-area`, top and four slices |
 | Latency, last beat to record | <= 15 cycles | 10 cycles | 10 cycles | bench `test=workload`, `make check-bench-figures` |
 | Throughput, sustained | one reply every 2 cycles | 2.00 cycles per reply | 2.00 cycles per reply | as above |
-| Static IR drop, top plus slice | 3% per rail (2.0% slice, 1.0% top) | 0.354% VDD, 0.346% VSS | 0.352% VDD, 0.285% VSS | `make check-ir-sum` |
+| Static IR drop, top plus slice | 3% per rail (2.0% slice, 1.0% top) | 0.354% VDD, 0.346% VSS | 0.362% VDD, 0.305% VSS | `make check-ir-sum` |
 | Channel between slices, edge to edge | <= 50 um, empty | 50.40 um | 49.98 um in both columns, empty | `make top-check` on the final top |
 | Top aspect ratio, long edge south | about 1.6:1 | 1.619:1 | 1.619:1, 3,979.68 x 2,458.26 um | as above |
 | Pins | south edge, inside the spine, in the written order | 424 ports, in order | 424 ports from x 1,713.60 to 2,259.84 um in the 1,639.68 to 2,340.00 um spine, in order | as above |
 | Outline | slice <= 1,904,000 um2, top <= 9,980,000 um2 | slice 1,862,598 um2; top 9,784,760 um2 | slice 1,862,598 um2 (1,599.84 x 1,164.24 um); top 9,783,088 um2 | sign-off goals |
 | Slice utilization | 52% | 53.8% | 53.8% | `make check-utilization` |
-| Power, typical corner, workload activity | none set | slice 12.52 mW; top 84.70 mW | slice 12.52 mW; top 84.87 mW | sign-off, the four slices counted at their own run's power |
-| Size | slice about 16,000, top about 13,000 own, about 77,000 as placed | slice 18,816; top 19,795; 95,059 as placed | slice 18,791; top 20,070; 95,234 as placed | `make cell-kinds`, placed cells |
+| Power, typical corner, workload activity | none set | slice 12.52 mW; top 84.70 mW | slice 12.52 mW; top 84.90 mW | sign-off, the four slices counted at their own run's power |
+| Size | slice about 16,000, top about 13,000 own, about 77,000 as placed | slice 18,816; top 19,795; 95,059 as placed | slice 18,791; top 20,048; 95,212 as placed | `make cell-kinds`, placed cells |
 | DRC, LVS, antennas | clean | both levels clean | both levels clean | sign-off |
 | Coverage | 90% of lines and branches | 99.15% / 97.80% (slice), 99.11% / 97.89% (top) | the same | sign-off |
 
@@ -96,41 +94,39 @@ added. Its aspect ratio is 3,979.68 x 2,458.68 um.
 
 ### Cells by kind
 
-Placed cells of release 1.0's final databases (`make cell-kinds`), fill left out. The run of
-f2de943 differs only in the top's clock, repair and hold buffers and diodes (its record has the
-counts):
+Placed cells of release 1.1's final databases (`make cell-kinds`), fill left out:
 
 | Kind | Slice | Top, own | Block as placed |
 |---|---|---|---|
 | logic | 8,030 | 7,464 | 39,584 |
 | flops | 3,266 | 2,266 | 15,330 |
 | clock gates | 15 | 0 | 60 |
-| clock buffers | 1,450 | 500 | 6,300 |
-| repair buffers | 2,524 | 3,889 | 13,985 |
-| hold buffers | 516 | 205 | 2,269 |
+| clock buffers | 1,450 | 497 | 6,297 |
+| repair buffers | 2,524 | 3,851 | 13,947 |
+| hold buffers | 516 | 291 | 2,355 |
 | tie cells | 2,493 | 2,652 | 12,624 |
-| antenna diodes | 522 | 2,819 | 4,907 |
-| **total** | **18,816** | **19,795** | **95,059** |
+| antenna diodes | 497 | 3,027 | 5,015 |
+| **total** | **18,791** | **20,048** | **95,212** |
 | estimate | about 16,000 | about 13,000 | about 77,000 |
 
 Logic and flops (11,296 a slice, 9,730 in the top) are close to the estimates. The excess is
 implementation cells: one tie cell for each flop without a reset, repair buffers on the top's
-long wires, the slice's leaf-balance clock buffers (592) and the top's antenna diodes.
+long wires, the slice's leaf-balance clock buffers and the top's antenna diodes.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in the release run of commit 1ae00be, and every own check of
-`make signoff` passes there. The rows of `runs/signoff.csv` are that build's. The
-closure of the classes that were open after the first full pass is in
-`runs/2026-12-25-closure.rst`.
+Both levels give **SIGNOFF PASS** at release 1.1 (commit b71ceac) on the build of `make
+signoff` from a clean checkout of 38a50ea, and every own check passes there. The rows of
+`runs/signoff.csv` are that build's.
 
-**RTL freeze.** The RTL is frozen at commit c24a0f3 and did not change in closure.
+**RTL freeze.** The RTL is frozen at commit c24a0f3 and did not change in closure or for 1.1.
 
 Closed:
 - specification, plan, review table (R1 to R15), reference model and vectors;
 - RTL of both levels at full size, with `PROFILES` = 8 (`runs/2026-12-25-profiles.rst`);
 - the top-level bench: all runs passing on the RTL and on both levels' synthesized and final
-  netlists from four start states; coverage 99% of lines and 98% of branches at both levels, in CI;
+  netlists from four start states, resets inside the state clear among them; coverage 99% of
+  lines and 98% of branches at both levels, in CI;
 - both levels through scan, clock tree, routing, antenna repair, fill, scripted ECO and GDS, and
   sign-off of both;
 - test modes: `func` holds `scan_en` and `test_mode` at 0, `shift` holds `test_mode` at 1 and
@@ -138,34 +134,30 @@ Closed:
 - flat timing and the flat clock report across both levels, with the nets across each slice pin
   joined into one network (`runs/2026-12-25-closure.rst`);
 - the slice's clock spread and the flat skew within their limits;
-- bank 2's enable slew, mended before routing;
-- pin access at the mirrored north slices (now on the Metal3 track grid);
+- the 49.98 um channel between slices and the top's floorplan check, on the final top and in CI;
+- both hand-off abstracts blocked over their whole outline, checked in `make handoff`;
+- ECO timing that agrees with sign-off within 2 ps (`runs/2026-12-26-eco-timing.rst`);
 - own checks: four-state reset simulation (R14), scan shift through all ten chains (the two
   reset synchronizer stages are the only flops off the chains, by design), hold-buffer area
   (R9), slice utilization, TopMetal2 spacing, summed IR drop, latency and throughput, the top's
-  congestion map (no overflow, `runs/ldm_top_congestion.png`);
+  congestion map (no overflow, `runs/ldm_top_congestion.png`), the top's floorplan;
 - hand-off views (`make handoff`) and the integration notes;
-- CI (`make ci`), 471 s on a clean clone of 075d858 with an empty HOME.
-
-Closed since release 1.0, in the release run of f2de943: the 49.98 um channel and the top's
-floorplan check on the final top, the full-outline abstracts checked in `make handoff`, the
-slice's sign-off with the new ECO, and every own check with the new layouts.
+- CI (`make ci`), 589 s on a clean clone of b71ceac with this record's documents and an empty
+  HOME, beside the release's sign-off runs.
 
 Open and weaknesses (`signoff/pending` is empty):
-- release 1.1. The release run of f2de943 failed the top's sign-off on two repair buffers over
-  300 fF after the ECO's whole new route. Commit 610f739 mends it with a second ECO round,
-  which has run only on a top built from that run's route stage, not end to end
-  (`runs/2026-12-26-release-run.rst`). No row of `runs/signoff.csv` has been renewed;
-- the top's ECO takes about 65 minutes, as long as the route stage, because an incremental
-  route on the route stage's database stops with DRT-1231. We have not found why; on the
-  ECO's own final database the second round routes incrementally without it
+- the top's ECO routes the whole top again (41 minutes in the 1.1 build), because an
+  incremental route on the route stage's database stops with DRT-1231. We have not found why.
+  Reading that database back and routing it with no change already gives 51 spacing
+  violations along the clock trunk, where the route stage had none. On the ECO's own final
+  database the second round routes incrementally without trouble
   (`runs/2026-12-26-eco-timing.rst`);
-- the whole new route moved `res_ready`'s path into `u_result.res_data[18]` from +0.207 to
-  between -0.095 and +0.019 ns in trials. The second round's 0.25 ns setup margin sizes up its
-  port buffer;
-- the flat skew rose from 0.463 to 0.573 ns (limit 0.7 ns) and the slice's clock spread from
-  0.169 to 0.203 ns (plan limit 0.35 ns). Part of the skew is the slice's spread; we have not
-  traced the rest;
+- the flat skew rose from 0.463 to 0.562 ns (limit 0.7 ns). 61 ps of it is one flop,
+  `u_framer.beat_tag[4]`, that the top's tree builder hung on a branch net one buffer level
+  above its neighbours, and 35 ps is the slice's own spread, up from 0.169 to 0.203 ns (plan
+  limit 0.35 ns). We have not changed the tree for either (`runs/2026-12-26-release-1.1.rst`);
+- no second `make signoff` with `build/` empty was run at b71ceac itself, as there was for 1.0.
+  It differs from 38a50ea only in `runs/signoff.csv`, which no flow stage reads;
 - the bench kills 29 of 30 mutants in the slice and 27 of 30 in the top (17 of 20 in control
   logic at both levels); the survivors are listed in `doc/verification.rst`.
 
@@ -182,7 +174,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
 | `make top-gds`, `make top-signoff` | the top to GDS against the slice's views, and its sign-off |
-| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (101 minutes on this machine in the release run of 1ae00be, 3 h 21 min in that of f2de943, whose top ECO routes the whole top again) |
+| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (2 h 47 min on this machine for release 1.1, whose top ECO routes the whole top again, and 101 minutes for release 1.0) |
 | `make own-checks` | the project's own checks on the final layouts, the top's floorplan check among them |
 | `make top-check` | the top's floorplan check on `TOP_CHECK_DB` (the final top by default) |
 | `make top-check-placed`, `make check-top-floorplan-bad` | the same on a top floorplan against the placed slice, and its bad-input run with a 60 um channel (both in CI) |
