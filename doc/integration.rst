@@ -39,12 +39,14 @@ release run.
 Where the figures come from
 ---------------------------
 
-The measured figures in these notes come from the release run of 1.1,
-which was ``make signoff`` on a clean checkout of commit 38a50ea with an
-empty ``build/``. That run built both levels from RTL to GDS with the
-constraints described under Test, ran sign-off on both, ran the project's
-own checks and then ``make handoff`` on the final databases. The sign-off
-figures in the README come from the same run. Each figure below names the
+The measured figures in these notes come from ``make signoff`` on a clean
+checkout of commit 38a50ea with an empty ``build/``. That run built both
+levels from RTL to GDS with the constraints described under Test, ran
+sign-off on both, ran the project's own checks and then ``make handoff`` on
+the final databases. Release 1.1 is commit 89b7164, which has the same flow
+inputs. Its own clean build gave byte-identical databases at every stage,
+equal sign-off figures and the same hand-off files apart from their date
+stamps, so every figure here holds for it. Each figure below names the
 target or report that made it, and a figure of release 1.0 is named as
 such.
 
@@ -53,12 +55,11 @@ Since release 1.0 the channel between the slices is 49.98 um in place of
 layer over the whole outline. The outline and every figure here describe
 that layout, except where release 1.0 is named.
 
-The slice signed off in that run. The top's sign-off passed every check but
-``record``, which compares its figures with those recorded for release 1.0.
-Its worst setup slack of +0.432 ns lay outside the band allowed around the
-recorded +0.125 ns. ``signoff run --record`` on this same build renewed the
-rows, and at commit b71ceac, which holds them, ``signoff run --release``
-gave SIGNOFF PASS at both levels on this build.
+The slice signed off in the build of 38a50ea. The top's sign-off passed every
+check but ``record``, which compared its figures with those recorded for
+release 1.0. ``signoff run --record`` on that build renewed the rows (commit
+b71ceac), and the build of 89b7164 gave SIGNOFF PASS at both levels against
+them, in ``make signoff`` and in ``signoff run --release``.
 
 Each arrival figure is the clock arrival at a register's clock pin with the
 mode's SDC as committed, the ports driven by sg13g2_buf_4, the 5% early and

@@ -251,11 +251,13 @@ ran end to end in 2 h 47 min. Every own check, ``make handoff`` and ``make
 cell-kinds`` passed, the slice's sign-off passed, and the top's passed every
 check but ``record``, because its setup slack had moved past the band of
 release 1.0's row. ``signoff run --record`` on that build gave SIGNOFF PASS
-at both levels and wrote the rows that commit b71ceac holds. At b71ceac, on
-the same build, ``make signoff`` passed end to end with every stage found
-unchanged, and ``signoff run --release`` gave SIGNOFF PASS at both levels. This
-is release 1.1 (``runs/2026-12-26-release-1.1.rst``). No second run with an
-empty ``build/`` was made at b71ceac itself.
+at both levels and wrote the rows that commit b71ceac holds. ``make
+signoff`` on a clean checkout of commit 89b7164, which has the same flow
+inputs and those rows, with an empty ``build/``, then ran end to end in
+3 h 11 min and gave SIGNOFF PASS at both levels with every own check
+passing, and ``signoff run --release`` gave SIGNOFF PASS at both levels on
+that build. Its databases are byte-identical to those of the build of
+38a50ea. This is release 1.1 (``runs/2026-12-26-release-1.1.rst``).
 
 Not run at release: any simulation with back-annotated delays, which the
 sign-off command does not make.

@@ -1,43 +1,69 @@
 Release 1.1
 ===========
 
-We ran ``make signoff`` on a clean clone of commit 38a50ea with an empty
-``build/``. It ran end to end in 10,003 s (2 h 47 min, from 10:51:34 to
-13:38:17 UTC, 8 threads for the back end) and ended in ``FAIL signoff:
-top-signoff``. The slice gave SIGNOFF PASS. The top passed 30 checks and
-failed only ``record``, because its setup slack has moved past the 2% band
-of release 1.0's row::
+Release 1.1 is commit 89b7164. We ran ``make signoff`` on a clean clone of
+it with an empty ``build/``. It ran end to end in 11,467 s (3 h 11 min, from
+15:13:12 to 18:24:19 UTC, 8 threads for the back end) and passed. Sign-off
+gave SIGNOFF PASS at both levels, and every own check, ``make handoff`` with
+its abstract check and ``make cell-kinds`` passed::
+
+  SIGNOFF PASS ldm_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ldm_top: 31 passed; not applicable: frozen, rebuilt, faults
+  PASS check-abstracts
+  PASS own-checks
+  PASS cell-kinds
+  PASS signoff
+
+Then ``signoff run --release`` on that build gave SIGNOFF PASS at both levels,
+each with its own ``--out``::
+
+  SIGNOFF PASS ldm_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ldm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Commit 89b7164 has the flow inputs of 38a50ea. What changed between the two
+is the rows of ``runs/signoff.csv``, the records in ``runs/``, the README and
+the documents, none of which a flow stage reads.
+
+The rows
+--------
+
+The rows that ``record`` compares with come from an earlier build of the same
+flow inputs. We ran ``make signoff`` on a clean clone of commit 38a50ea with
+an empty ``build/``. It ran end to end in 10,003 s (2 h 47 min, from 10:51:34
+to 13:38:17 UTC) and ended in ``FAIL signoff: top-signoff``. The slice gave
+SIGNOFF PASS. The top passed 30 checks and failed only ``record``, because its
+setup slack had moved past the 2% band of release 1.0's row::
 
   FAIL  record       18 of 19 items passed, 0 s
         fail setup_slack_ns: 0.43169, recorded as 0.12545 (within 0.171)
   SIGNOFF FAIL ldm_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
 
-Every own check, ``make handoff`` with its abstract check (29 files) and
-``make cell-kinds`` passed in the same run.
-
 We then ran ``signoff run --record`` at each level on that build, from a
-second clean clone of 38a50ea linked to the same ``build/`` (slice on 6
-threads while the top was routing, top on 6 threads after its sign-off).
-Both gave SIGNOFF PASS and rewrote their rows of ``runs/signoff.csv``.
-Commit b71ceac holds those rows and changes no flow input. At that commit, in
-the first clone and on the same build, ``make signoff`` ran end to end in 37
-minutes and passed. Every stage found its inputs unchanged and was not run
-again, and sign-off, the own checks, ``make handoff`` and ``make cell-kinds``
-ran afresh::
+second clean clone of 38a50ea linked to the same ``build/``. Both gave
+SIGNOFF PASS and rewrote their rows of ``runs/signoff.csv``, which commit
+b71ceac holds. At b71ceac, on the same build, ``make signoff`` passed (its
+stages found their inputs unchanged and were not run again) and ``signoff
+run --release`` gave SIGNOFF PASS at both levels.
 
-  SIGNOFF PASS ldm_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
-  SIGNOFF PASS ldm_top: 31 passed; not applicable: frozen, rebuilt, faults
-  PASS signoff
+The two clean builds made the same layout. Every database of both levels
+(``*.odb``, from the floorplan to ``final.odb``) is byte-identical between
+them, and so is every GDS once the date stamps of its library and cell
+records are left out. Each sign-off figure of the two builds is equal, apart
+from the RTL simulation's run time. Of the hand-off files, only the date
+line of each SDC and SPEF header, the GDS date stamps and the two content
+stamps that hash those files differ.
 
-Then ``signoff run --release`` gave SIGNOFF PASS at both levels, each with its
-own ``--out``. This is release 1.1.
+Stage times of the build of 89b7164, with those of 38a50ea in parentheses:
+slice route 707 s (614), ECO 654 s and 206 s (592 and 179); top placement
+83 s (86), clock tree 198 s (189), route 3,716 s (3,297), ECO 2,810 s and
+218 s (2,485 and 185). The layouts are the same, so the router did the same
+work. We did not trace why it took 13 to 14% longer.
 
-Stage times: slice route 614 s, ECO 592 s and 179 s; top placement 86 s,
-clock tree 189 s, route 3,297 s, ECO 2,485 s and 185 s. The slice's final
-database is byte-identical to that of the release run of f2de943, and the
-top's route-stage database (``7_route.odb``) too. The top's final database
-is byte-identical to the trial of the second ECO round that was signed off
-by hand from that run's route stage.
+The slice's final database of both builds is also byte-identical to that of
+the release run of f2de943, and so is the top's route-stage database
+(``7_route.odb``). The top's final database is byte-identical to the trial
+of the second ECO round that was signed off by hand from that run's route
+stage.
 
 Figures
 -------
@@ -117,12 +143,8 @@ What failed or went unchecked
 -----------------------------
 
 The ``make signoff`` of 38a50ea failed on ``record`` alone, as the trial had
-foreseen, and so did not give SIGNOFF PASS at the top by itself. The pass
-comes from the ``--record`` and ``--release`` runs on the same build. We
-did not run a second ``make signoff`` with an empty ``build/`` at commit
-b71ceac, as was done for release 1.0, since the top takes almost three
-hours. The commit differs from 38a50ea only in ``runs/signoff.csv`` and in
-records and documents, none of which the flow reads.
+foreseen, since its rows were release 1.0's. Its build gave the rows, and the
+clean build of 89b7164 was then judged against them.
 
 The sign-off command's own notes name what it left out. Its DRC at both
 levels in the release runs says::

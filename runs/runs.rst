@@ -74,4 +74,12 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
                                                                                                                         (same build, make
                                                                                                                         signoff and --release:
                                                                                                                         PASS)
+2026-12-26     slice      89b7164     sign-off       +0.550 ns   0           +0.026 ns   0         0      382,838 um2   2026-12-26-release-1.1
+                                                                                                                        (release 1.1, clean
+                                                                                                                        build, PASS)
+2026-12-26     top        89b7164     sign-off       +0.432 ns   0           +0.048 ns   0         0      305,097 um2   2026-12-26-release-1.1
+                                                                                                                        (release 1.1, clean
+                                                                                                                        build, PASS)
+2026-12-26     both       89b7164     --release      as above    0           as above    0         0      as above      2026-12-26-release-1.1
+                                                                                                                        (PASS)
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================

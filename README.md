@@ -17,16 +17,16 @@ integration receives.
 
 ## Release 1.1
 
-Release 1.1 is commit b71ceac. Its build is `make signoff` on a clean checkout of commit
-38a50ea with `build/` empty, which ran end to end in 2 h 47 min. The slice gave **SIGNOFF
-PASS**. The top passed every check but `record`, since its setup slack (+0.432 ns) had moved
-past the 2% band of release 1.0's row (+0.125 ns). Every own check, `make handoff` with its
-abstract check and `make cell-kinds` passed. `signoff run --record` on that build then gave
-SIGNOFF PASS at both levels and wrote the rows of `runs/signoff.csv`. Commit b71ceac holds
-those rows and changes nothing else, so no flow input. At b71ceac, on the same build, `make
-signoff` passed end to end (its stages found their inputs unchanged and were not run again,
-and sign-off gave SIGNOFF PASS at both levels), and `signoff run --release` gave **SIGNOFF
-PASS** at both levels (`runs/2026-12-26-release-1.1.rst`). No item is open in `signoff/pending`.
+Release 1.1 is commit 89b7164. `make signoff` on a clean checkout of it, with `build/` empty,
+ran end to end in 3 h 11 min and gave **SIGNOFF PASS** at both levels, and every own check,
+`make handoff` with its abstract check and `make cell-kinds` passed. `signoff run --release` on
+that build then gave **SIGNOFF PASS** at both levels (`runs/2026-12-26-release-1.1.rst`). No
+item is open in `signoff/pending`.
+
+The rows of `runs/signoff.csv` were recorded (commit b71ceac) from an earlier build of the same
+flow inputs, `make signoff` on a clean checkout of 38a50ea, whose top failed only `record`
+against release 1.0's row. The two builds' databases are byte-identical
+at every stage of both levels, and their sign-off figures are equal.
 
 What changed since 1.0:
 
@@ -64,7 +64,7 @@ both levels (`runs/2026-12-25-release.rst`).
 
 Each figure names the run that made it. "1.0" is the release run of commit 1ae00be
 (`runs/2026-12-25-release.rst`). "1.1" is the build of release 1.1, `make signoff` on a clean
-checkout of 38a50ea (`runs/2026-12-26-release-1.1.rst`). "Sign-off" means `signoff run` on
+checkout of 89b7164 (`runs/2026-12-26-release-1.1.rst`). "Sign-off" means `signoff run` on
 the run's build.
 
 | Target | Limit | 1.0 | 1.1 | Run |
@@ -115,9 +115,8 @@ long wires, the slice's leaf-balance clock buffers and the top's antenna diodes.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** at release 1.1 (commit b71ceac) on the build of `make
-signoff` from a clean checkout of 38a50ea, and every own check passes there. The rows of
-`runs/signoff.csv` are that build's.
+Both levels give **SIGNOFF PASS** at release 1.1 (commit 89b7164) on the build of `make
+signoff` from a clean checkout of it with `build/` empty, and every own check passes there.
 
 **RTL freeze.** The RTL is frozen at commit c24a0f3 and did not change in closure or for 1.1.
 
@@ -155,8 +154,6 @@ Open and weaknesses (`signoff/pending` is empty):
   `u_framer.beat_tag[4]`, that the top's tree builder hung on a branch net one buffer level
   above its neighbours, and 35 ps is the slice's own spread, up from 0.169 to 0.203 ns (plan
   limit 0.35 ns). We have not changed the tree for either (`runs/2026-12-26-release-1.1.rst`);
-- no second `make signoff` with `build/` empty was run at b71ceac itself, as there was for 1.0.
-  It differs from 38a50ea only in `runs/signoff.csv`, which no flow stage reads;
 - the bench kills 29 of 30 mutants in the slice and 27 of 30 in the top (17 of 20 in control
   logic at both levels); the survivors are listed in `doc/verification.rst`.
 
@@ -173,7 +170,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
 | `make top-gds`, `make top-signoff` | the top to GDS against the slice's views, and its sign-off |
-| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (2 h 47 min on this machine for release 1.1, whose top ECO routes the whole top again, and 101 minutes for release 1.0) |
+| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (3 h 11 min on this machine for release 1.1, whose top ECO routes the whole top again, and 101 minutes for release 1.0) |
 | `make own-checks` | the project's own checks on the final layouts, the top's floorplan check among them |
 | `make top-check` | the top's floorplan check on `TOP_CHECK_DB` (the final top by default) |
 | `make top-check-placed`, `make check-top-floorplan-bad` | the same on a top floorplan against the placed slice, and its bad-input run with a 60 um channel (both in CI) |
