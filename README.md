@@ -141,7 +141,7 @@ Closed:
   (R9), slice utilization, TopMetal2 spacing, summed IR drop, latency and throughput, the top's
   congestion map (no overflow, `runs/ldm_top_congestion.png`), the top's floorplan;
 - hand-off views (`make handoff`) and the integration notes;
-- CI (`make ci`), 625 s on a clean clone of e09db61 with an empty HOME.
+- CI (`make ci`), 648 s on a clean clone of 7433759 with an empty HOME.
 
 Open and weaknesses (`signoff/pending` is empty):
 - the top's ECO routes the whole top again (41 minutes in the 1.1 build), because an
@@ -165,7 +165,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, the top's `--early` run on its synthesized netlist, and the top's floorplan check against the placed slice with its bad-input run (625 s on 4 threads, clean clone of e09db61 with an empty HOME) |
+| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, the top's `--early` run on its synthesized netlist, and the top's floorplan check against the placed slice with its bad-input run (648 s on 4 threads, clean clone of 7433759 with an empty HOME) |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
