@@ -2,17 +2,12 @@ Integration notes
 =================
 
 These notes are for the team that places madocite-ldm in the switch. The
-block is ``ldm_top``, a hard macro of 3,979.68 by 2,458.26 um with four
+block is ``ldm_top``, a hard macro of 3,979.68 by 2,412.90 um with four
 copies of the hardened ``ldm_slice`` inside. Its ports, packet formats and
 reset rules are specified in *Interface of madocite-ldm*. The views that go
 with it are built by ``make handoff`` into ``build/handoff`` and are listed
-at the end. Every measured figure here comes from the release run of 1.1,
-as described under Where the figures come from.
-
-Release 1.2, whose flow is on the main branch but which has not been
-released yet, changes the outline. The slice is 1,599.84 by 1,141.56 um and
-the block 3,979.68 by 2,412.90 um. The ports, their order on the south edge
-and the supply scheme stay as described here.
+at the end. Every measured figure here comes from release 1.2, as described
+under Where the figures come from.
 
 Pins
 ----
@@ -38,33 +33,30 @@ scan        ``scan_out[0]`` to ``scan_out[7]``                  1.92 um   2,246.
 The order is written once, in the top's pin script, and the floorplan stage
 stops if a port has no place in it or if the pins leave the spine (x from
 1,639.68 to 2,340.00 um in the floorplan stage's report). The x positions are
-pin centers, read from the top's abstract that ``make handoff`` wrote in the
-release run.
+pin centers, read from the top's abstract that ``make handoff`` wrote.
 
 Where the figures come from
 ---------------------------
 
-The measured figures in these notes come from ``make signoff`` on a clean
-checkout of commit 38a50ea with an empty ``build/``. That run built both
-levels from RTL to GDS with the constraints described under Test, ran
-sign-off on both, ran the project's own checks and then ``make handoff`` on
-the final databases. Release 1.1 is commit 89b7164, which has the same flow
-inputs. Its own clean build gave byte-identical databases at every stage,
-equal sign-off figures and the same hand-off files apart from their date
-stamps, so every figure here holds for it. Each figure below names the
-target or report that made it, and a figure of release 1.0 is named as
-such.
+The measured figures in these notes are those of release 1.2, commit
+33e47d4. ``make signoff`` on a clean checkout of it with an empty ``build/``
+builds both levels from RTL to GDS with the constraints described under
+Test, runs sign-off on both, runs the project's own checks and then
+``make handoff`` on the final databases. Sign-off gave SIGNOFF PASS at both
+levels on that build, in ``signoff run`` and in ``signoff run --release``.
+Its databases are byte-identical at every stage of both levels to those of
+the development build of the same flow (commit 38cde08), and so are its
+hand-off reports and views, apart from the date lines of the SDC and SPEF
+files and the date stamps of the GDS. Each
+figure below names the target or report that made it, and a figure of an
+earlier release is named as such.
 
-Since release 1.0 the channel between the slices is 49.98 um in place of
-50.4 um, which makes the block 0.42 um lower, and both abstracts block every
-layer over the whole outline. The outline and every figure here describe
-that layout, except where release 1.0 is named.
-
-The slice signed off in the build of 38a50ea. The top's sign-off passed every
-check but ``record``, which compared its figures with those recorded for
-release 1.0. ``signoff run --record`` on that build renewed the rows (commit
-b71ceac), and the build of 89b7164 gave SIGNOFF PASS at both levels against
-them, in ``make signoff`` and in ``signoff run --release``.
+Release 1.2 keeps the RTL, constraints, pin order and budgets of the
+previous release, 1.1 (commit 89b7164). Its slice core has 298 rows in place
+of 304, so the slice is 22.68 um lower and the block 45.36 um lower. The
+slice's clock tree is new, and the top's tree changed with it. The channel
+between the slices is still 49.98 um (50.4 um in release 1.0), and both
+abstracts block every layer over the whole outline.
 
 Each arrival figure is the clock arrival at a register's clock pin with the
 mode's SDC as committed, the ports driven by sg13g2_buf_4, the 5% early and
@@ -73,49 +65,49 @@ capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at
 the fast one). The script is ``flow/handoff/mode.tcl``, one OpenROAD session
 for each level, mode and corner, and its reports are
 ``build/handoff/LEVEL/reports/ports_MODE_CORNER.txt``. The mean over all
-registers agrees with the release run's sign-off ``clock_arrival`` figure to
-the picosecond at both corners and both levels (slice 1.701 and 0.745 ns, top
-3.519 and 1.539 ns). Every arrival is the same in ``func`` and ``shift``.
+registers agrees with sign-off's ``clock_arrival`` figure to the picosecond
+at both corners and both levels (slice 1.346 and 0.578 ns, top 3.284 and
+1.434 ns). Every arrival is the same in ``func`` and ``shift``.
 
 Clock
 -----
 
 ``clk`` was timed with an sg13g2_buf_4 driving the pin, which gives it an
-input transition of 0.075 ns at the slow corner and 0.031 ns at the fast one
+input transition of 0.076 ns at the slow corner and 0.031 ns at the fast one
 (the clock pin rows of the top's port reports from ``make handoff``). A chip
 clock with a slower edge adds to the insertion delay inside the block. The
 block's own tree reaches its registers at the arrivals below, from the same
 reports. The flat insertion delay from ``clk`` to the latest register of both
-levels is 3.846 ns, at a register in ``u_slice1`` (``make check-clock-report``
-in the release run).
+levels is 3.586 ns, at a register in ``u_slice0``
+(``make check-clock-report``).
 
 =================================  =========  =========================  =========================
 Registers                          Count      Slow: earliest, latest,    Fast: earliest, latest,
                                               mean (ns)                  mean (ns)
 =================================  =========  =========================  =========================
-every register of the top          2,266      3.160, 3.776, 3.519        1.397, 1.667, 1.539
-behind ``desc_data``               240        3.235, 3.741, 3.491        1.420, 1.667, 1.540
-behind ``desc_side``               14         3.160, 3.674, 3.451        1.397, 1.623, 1.525
-behind ``desc_valid``              255        3.160, 3.741, 3.489        1.397, 1.667, 1.539
-driving ``desc_ready``             1          3.262, 3.606, 3.434        1.440, 1.592, 1.516
-driving ``res_data``               123        3.256, 3.765, 3.550        1.439, 1.638, 1.543
-driving ``res_valid``              1          3.284, 3.630, 3.457        1.443, 1.595, 1.519
-behind ``res_ready``               139        3.256, 3.765, 3.547        1.439, 1.638, 1.543
+every register of the top          2,266      3.038, 3.554, 3.284        1.313, 1.577, 1.434
+behind ``desc_data``               240        3.065, 3.554, 3.299        1.339, 1.547, 1.449
+behind ``desc_side``               14         3.080, 3.544, 3.285        1.354, 1.577, 1.452
+behind ``desc_valid``              255        3.065, 3.554, 3.298        1.339, 1.577, 1.449
+driving ``desc_ready``             1          3.080, 3.404, 3.242        1.364, 1.508, 1.436
+driving ``res_data``               123        3.063, 3.498, 3.278        1.334, 1.526, 1.423
+driving ``res_valid``              1          3.092, 3.418, 3.255        1.372, 1.517, 1.444
+behind ``res_ready``               139        3.063, 3.498, 3.277        1.334, 1.526, 1.424
 =================================  =========  =========================  =========================
 
 Five ``res_data`` bits (31 to 27) are tied low, and 16 ``desc_data`` bits
 and three ``desc_side`` bits are unused, so they have no register.
 
 From earliest early to latest late, the clock pins of the four configuration
-banks see 3.364 to 3.801 ns at the slow corner and 1.454 to 1.642 ns at the
-fast one, and the four slices' clock pins see 1.866 to 2.113 ns and 0.811 to
-0.916 ns. The slices' pins are earlier than the top's registers because the
-tree inside each slice adds about 1.5 ns behind its pin.
+banks see 3.075 to 3.514 ns at the slow corner and 1.326 to 1.514 ns at the
+fast one, and the four slices' clock pins see 1.790 to 2.063 ns and 0.775 to
+0.891 ns. The slices' pins are earlier than the top's registers because the
+tree inside each slice adds about 1.3 ns behind its pin.
 
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean clock arrival at the block's registers (3.519 ns
+Budgets count from the mean clock arrival at the block's registers (3.284 ns
 after ``clk`` at the slow corner), so the neighbor's clock must arrive at
 about the same time as the block's own registers' clock. The figures below
 are the specification's.
@@ -146,13 +138,13 @@ straps alternate, 30 um apart center to center, which leaves 20 um between
 neighbors, well over the 5 um that the kit's TM2.bR asks between wide
 TopMetal2 lines. The block is fed only where these straps meet its east and
 west edges, so its supply pins are the strap ends. The table reads them from
-the top's abstract (``make handoff``, release run).
+the top's abstract (``make handoff``).
 
 =====  ===============  ==============================  ==========================
 Net    Ends on each     Centers, y (um)                 Shape
        edge
 =====  ===============  ==============================  ==========================
-VSS    41               26.34 to 2,426.34, every 60     2 by 10 um on TopMetal2
+VSS    40               26.34 to 2,366.34, every 60     2 by 10 um on TopMetal2
 VDD    40               56.34 to 2,396.34, every 60     2 by 10 um on TopMetal2
 =====  ===============  ==============================  ==========================
 
@@ -170,7 +162,7 @@ Abstract
 --------
 
 The top's abstract (``ldm_top/ldm_top.lef``) blocks every layer that the
-block uses over its whole outline, from (0, 0) to (3,979.68, 2,458.26) um.
+block uses over its whole outline, from (0, 0) to (3,979.68, 2,412.90) um.
 These are Metal1 to TopMetal2 and the cut layers Via1 to TopVia2. The only
 openings are around the pins, each of which is kept clear by its layer's
 minimum spacing from the kit's technology LEF: 0.21 um around the Metal2
@@ -182,11 +174,11 @@ No chip route may cross the block, on any layer. TopMetal2 carries nothing
 but the top's supply straps, so it is the only layer that could be shared,
 and only from east to west. The straps leave 20 um between neighbors, and a
 2 um wire that keeps the 5 um of TM2.bR from the 10 um straps on both sides
-fits on two of the 4 um TopMetal2 tracks of each gap. Of the 614 TopMetal2
-tracks, 169 run clear from the west edge to the east edge, two in each of the
-80 gaps and nine along the south and north edges. We counted them by hand
-on the final DEF of the release run's top, where TopMetal2 holds only the 81
-supply straps with their vias and pins, because the top's signals stop at
+fits on two of the 4 um TopMetal2 tracks of each gap. Of the 603 TopMetal2
+tracks, 163 run clear from the west edge to the east edge, two in each of the
+79 gaps, four along the south edge and one along the north edge. We counted
+them on the final DEF of the top, where TopMetal2 holds only the 80 supply
+straps with their vias and pins, because the top's signals stop at
 TopMetal1.
 The abstract blocks these tracks as well. Opening them would take an
 abstract that blocks TopMetal2 only over the straps, with the 5 um of TM2.bR
@@ -200,8 +192,7 @@ to ``scan_out[k]``. Chain k runs through the top's own segment k (283 flops)
 and then chain k mod 2 of slice k/2 (1,633 flops), so each chain holds 1,916
 flops. The two stages of the reset synchronizer are the only registers off
 the chains, so 2,264 of the top's 2,266 flops and all 3,266 of each slice's
-are on them (``make check-scan-shift`` on the release run's final
-netlists).
+are on them (``make check-scan-shift`` on the final netlists).
 
 ==============  ===============================  ====================================
 Port            ``func``                         ``shift``
@@ -232,36 +223,37 @@ and the first packet after it must start with the first flag set.
 The slice
 ---------
 
-``ldm_slice`` is 1,599.84 by 1,164.24 um and is placed four times in the
+``ldm_slice`` is 1,599.84 by 1,141.56 um and is placed four times in the
 top: ``u_slice0`` south-west in R0, ``u_slice1`` south-east in MY,
 ``u_slice2`` north-west in MX and ``u_slice3`` north-east in R180, so that
 every slice's pin edge faces the spine. The figures in this section come
 from its abstract (``build/handoff/ldm_slice/ldm_slice.lef``, written by
-``make handoff`` in the release run) and its port reports.
+``make handoff``) and its port reports.
 
 Abstract
 ~~~~~~~~
 
 All 497 signal pins are on Metal3 on the east edge, 1.0 by 0.2 um each, from
-y = 209.16 to 955.08 um. From south to north they are:
+y = 209.16 to 932.40 um. From south to north they are:
 
 ==========================================================================  ====================  ===========
 Pins                                                                        y (um)                Pitch
 ==========================================================================  ====================  ===========
 ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0..1]``, ``req_valid``     209.16 to 214.20      0.84 um
                                                                                                   or more
-``req_data[0..357]``                                                        215.46 to 577.08      1.01 um
-``clk``                                                                     582.12, the middle
-``rsp_valid``, ``rsp_data[0..127]``                                         587.16 to 946.68      2.81 um
-``init_done``, ``scan_out[0..1]``                                           949.20 to 955.08      2.94 um
+``req_data[0..357]``                                                        215.04 to 565.74      0.98 um
+``clk``                                                                     570.78, the middle
+``rsp_valid``, ``rsp_data[0..127]``                                         575.82 to 924.00      2.72 um
+``init_done``, ``scan_out[0..1]``                                           926.94 to 932.40      2.52 um
+                                                                                                  or more
 ==========================================================================  ====================  ===========
 
 The supply pins are the slice's own TopMetal1 straps. They run north to
-south, 4 um wide and 1,149.56 um long, 26 for VDD with centers at
+south, 4 um wide and 1,126.88 um long, 26 for VDD with centers at
 x = 50.28 + 60k um and 27 for VSS at x = 20.28 + 60k um.
 
 The abstract blocks Metal1 to TopMetal1 and the cut layers Via1 to TopVia1
-over the whole outline, from (0, 0) to (1,599.84, 1,164.24) um. Each pin is
+over the whole outline, from (0, 0) to (1,599.84, 1,141.56) um. Each pin is
 kept clear by its layer's minimum spacing, 0.21 um around the Metal3 signal
 pins and 1.64 um around the TopMetal1 supply straps. The signal pins touch
 the east edge, so the top's router reaches them on Metal3 from outside the
@@ -310,49 +302,49 @@ Clock latency at the port registers
 
 These are the arrivals from the slice's ``clk`` pin to the registers and
 clock gates that each port group reaches through logic alone, as the slice
-was signed off in the release run (``make handoff``'s port reports). The
-first row is the mean that the budgets count from.
+was signed off (``make handoff``'s port reports). The first row is the mean
+that the budgets count from.
 
 ===============================  ====================  ======================  ======================
 Port group                       Registers             Slow: earliest,         Fast: earliest,
                                                        latest, mean (ns)       latest, mean (ns)
 ===============================  ====================  ======================  ======================
-every register of the slice      3,266                 1.543, 1.919, 1.701     0.673, 0.848, 0.745
-``req_data``                     358                   1.621, 1.919, 1.783     0.716, 0.848, 0.779
-``req_valid``                    1                     1.604, 1.773, 1.689     0.704, 0.779, 0.742
-``req_valid``                    1 clock gate          0.917, 1.013, 0.965     0.398, 0.439, 0.418
-``rsp_data``                     123                   1.606, 1.797, 1.701     0.698, 0.787, 0.742
-``rsp_valid``                    1                     1.583, 1.749, 1.666     0.689, 0.761, 0.725
-``init_done``                    1                     1.567, 1.732, 1.649     0.689, 0.761, 0.725
-``rst_n``                        1,606                 1.564, 1.877, 1.705     0.683, 0.825, 0.748
-``rst_n``                        10 clock gates        0.712, 1.005, 0.870     0.307, 0.436, 0.377
-``scan_en``                      3,266                 1.543, 1.919, 1.701     0.673, 0.848, 0.745
-``scan_en``, ``test_mode``       15 clock gates        0.586, 1.013, 0.814     0.251, 0.439, 0.352
-``scan_in``                      2                     1.603, 1.879, 1.739     0.707, 0.819, 0.762
-``scan_out``                     2                     1.581, 1.748, 1.664     0.697, 0.770, 0.734
+every register of the slice      3,266                 1.174, 1.560, 1.346     0.490, 0.657, 0.578
+``req_data``                     358                   1.299, 1.560, 1.406     0.544, 0.657, 0.590
+``req_valid``                    1                     1.364, 1.508, 1.436     0.574, 0.634, 0.604
+``req_valid``                    1 clock gate          0.497, 0.549, 0.523     0.223, 0.246, 0.235
+``rsp_data``                     123                   1.227, 1.414, 1.318     0.513, 0.590, 0.550
+``rsp_valid``                    1                     1.350, 1.493, 1.422     0.566, 0.626, 0.596
+``init_done``                    1                     1.294, 1.430, 1.362     0.547, 0.605, 0.576
+``rst_n``                        1,606                 1.174, 1.523, 1.344     0.490, 0.650, 0.571
+``rst_n``                        10 clock gates        0.435, 0.545, 0.479     0.194, 0.243, 0.214
+``scan_en``                      3,266                 1.174, 1.560, 1.346     0.490, 0.657, 0.578
+``scan_en``, ``test_mode``       15 clock gates        0.435, 0.549, 0.479     0.194, 0.246, 0.214
+``scan_in``                      2                     1.261, 1.476, 1.366     0.561, 0.627, 0.594
+``scan_out``                     2                     1.259, 1.392, 1.326     0.561, 0.621, 0.591
 ===============================  ====================  ======================  ======================
 
-The mean arrivals of the request and result registers lie within 0.09 ns of
+The mean arrivals of the request and result registers lie within 0.1 ns of
 the mean of all registers at the slow corner. A register clocked later than
 the mean gains that time for setup on an input and loses it on an output, and
-the reverse for hold. So the ``req_data`` registers, about 0.08 ns late, and
-the ``init_done`` register, 0.05 ns early, take that time from their hold
-margin and gain it for setup. The ``req_valid``, ``rsp_valid`` and
-``rsp_data`` registers are within 0.04 ns of the mean. The clock gates sit
-about 0.8 ns ahead of the registers, because they drive the subtrees below
-them.
+the reverse for hold. So the ``req_data`` and ``req_valid`` registers, about
+0.06 and 0.09 ns late, take that time from their hold margin and gain it for
+setup, and the ``rsp_valid`` register, 0.08 ns late, takes it from its setup
+margin and gains it for hold. The ``rsp_data`` and ``init_done`` registers
+are within 0.03 ns of the mean. The clock gates sit about 0.85 ns ahead of
+the registers, because they drive the subtrees below them.
 Bits 31 to 27 of ``rsp_data`` are tied low and have no register.
 
 In its own sign-off the slice's ``clk`` is driven by an sg13g2_buf_4, which
-gives a transition of 0.177 ns at the pin at the slow corner and 0.072 ns at
-the fast one. In the top the tap buffers give 0.061 to 0.062 ns at the slow
-corner and 0.026 ns at the fast one, so the tree behind the pin is faster
-there. Both come from the clock pin rows of the port reports. The top's
+gives a transition of 0.052 ns at the pin at the slow corner and 0.023 ns at
+the fast one. In the top the tap buffers give 0.030 to 0.031 ns at the slow
+corner and 0.013 to 0.014 ns at the fast one, so the tree behind the pin is
+faster there. Both come from the clock pin rows of the port reports. The top's
 clock-tree stage measures the tree with a buffer as strong as its taps
 (``flow/top/slice_insertion.tcl``) and with the slice's parasitics scaled as
-sign-off scales them. In the release run it found a mean of 1.5505 ns at the
-slow corner and 0.6945 ns at the fast one over the registers and SRAMs
-(``build/ldm_top/slice_insertion.txt``), 0.15 and 0.05 ns less than in the
+sign-off scales them. It found a mean of 1.3148 ns at the slow corner and
+0.5659 ns at the fast one over the registers and SRAMs
+(``build/ldm_top/slice_insertion.txt``), 0.03 and 0.01 ns less than in the
 table.
 
 Hand-off views
@@ -364,7 +356,7 @@ is missing, or when a view comes out empty. Each view is rewritten when the
 content of its inputs changes. Each OpenROAD session runs on two threads, and
 ``make -j2 handoff`` runs two of them at a time. In the release run the
 target ran as a step of ``make signoff``, one session at a time, and took
-about 130 s.
+about 200 s.
 
 =====================  =================================  ============================================
 View                   Files                              Made
@@ -440,21 +432,20 @@ drivers and the model would otherwise count them into every arc. The test
 controls stay free in the model, so it keeps the scan arcs that the chip's
 shift mode times. The top's model reads each slice by the slice's model of
 the same corner. The slice's models in the hand-off are written from the
-corner's scaled parasitics, and in the release run they are identical to the
-ones that the top was built and signed off with
-(``build/ldm_slice/views``).
+corner's scaled parasitics, and they are identical to the ones that the top
+was built and signed off with (``build/ldm_slice/views``).
 
 The SDC files are the committed constraints read on the final database with
 the slow corner's parasitics and written back by OpenSTA. They need nothing
 else to be sourced, and they name the budgets' reference as
 ``-reference_pin``, the register clock pin that is nearest the mean arrival.
-We read the slice's functional file back once in OpenROAD, on the release
-run's final database with the slow parasitics, and it gave the same worst
-setup and hold slack as the committed SDC (+0.550 and +0.115 ns). That check
-was run by hand and is not part of the target.
+We read the slice's functional file back once in OpenROAD, on release 1.2's
+final database with the slow parasitics, and it gave the same worst setup
+and hold slack as the committed SDC (+0.479 and +0.100 ns). That check was
+run by hand and is not part of the target.
 
 The flat netlist links in OpenSTA against the kit's cells and SRAMs alone,
-with all four slices defined and 439,499 leaf instances, filler and antenna
-cells included (the netlist step of ``make handoff`` in the release run). For
-flat timing, read ``ldm_top_CORNER.spef`` for the top and
-``ldm_slice_CORNER.spef`` under each ``u_sliceN`` instance.
+with all four slices defined and 423,666 leaf instances, filler and antenna
+cells included (the netlist step of ``make handoff``). For flat timing, read
+``ldm_top_CORNER.spef`` for the top and ``ldm_slice_CORNER.spef`` under each
+``u_sliceN`` instance.

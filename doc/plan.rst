@@ -284,7 +284,7 @@ estimated with Metal4's resistance and with the wire capacitance scaled by
 1.12, as sign-off's slow corner extracts it. The leaf balance of release 1.1
 has nothing left to do and is off.
 
-In the build of commit 38cde08 the slice has 748 clock buffers (13,603 um2)
+In release 1.2 the slice has 748 clock buffers (13,603 um2)
 against 1,450 (48,613 um2) in release 1.1. At sign-off its mean insertion is
 1.346 ns against 1.701 ns, its spread 0.250 ns against 0.203 ns (limit
 0.35 ns), and the clock network draws 1.28 mW of the slice's 10.01 mW at the
@@ -308,7 +308,7 @@ earliest arrival. Without it the skew would be 0.502 ns.
 
 From release 1.2 on, a register that the tree builder hangs on a net that
 also drives leaf buffers moves to the nearest of them with room, or else
-gets a leaf buffer of its own. In the build of commit 38cde08 the builder
+gets a leaf buffer of its own. In release 1.2 the builder
 hung none there, the flat insertion is 3.586 ns and the flat skew
 0.534 ns, and both ends of it are slice registers, so the slice's spread
 sets it.
@@ -412,8 +412,8 @@ Cells by kind
 -------------
 
 Placed cells of the final databases (``make cell-kinds``), fill left out,
-against the estimates. "1.1" is release 1.1 and "1.2" the build of commit
-38cde08, whose flow is that of release 1.2 (``runs/2026-12-26-area-recovery.rst``).
+against the estimates, for release 1.1 and release 1.2
+(``runs/2026-12-27-release-1.2.rst``).
 
 ================  ======  ======  ========  ========  ========  ========
 Kind              Slice           Top, own            Block as placed
@@ -436,11 +436,11 @@ power, mW         12.52   10.01   84.90     74.64
 The top's power counts the four slices, each at its own run's power.
 
 Logic and flops come close to the estimates (11,296 a slice, 9,730 in the
-top). In the 1.2 build the slice is 1.5% under its estimate, and the top
+top). In release 1.2 the slice is 1.5% under its estimate, and the top
 33% over it and the block 4% over. The top's excess is its antenna diodes,
 2,938 of them, and its 3,524 repair buffers, which the kit's fanout limit of
 8 and the flow's 1.5 ns slew limit on the long nets to the slice pins need
 (``runs/2026-12-26-area-recovery.rst``). Most of the diodes stand beside
 slice pins because the slice's abstract gives the top's antenna check no
 gate or diffusion figures, and a trial with those figures in the abstract
-needed far fewer. That change is not in the 1.2 flow yet.
+needed far fewer. That change is not in release 1.2.

@@ -263,12 +263,19 @@ The flow of release 1.2 (commit 38cde08) shares tie cells, builds the
 slice's clock tree itself and cuts the slice to 298 rows of core, with the
 RTL and the bench unchanged. A development build of it, the stages of both
 levels rebuilt from the release-1.1 build, was signed off with ``signoff run
---record`` at both levels, which wrote the rows that the next release run
-compares with, and every own check ran on it
+--record`` at both levels, which wrote the rows that the release run
+compared with, and every own check ran on it
 (``runs/2026-12-26-area-recovery.rst``). Before those changes were
 combined, a slice with shared ties alone passed equivalence, structure,
-LVS, DRC and timing at sign-off. ``make signoff`` from a clean checkout and
-``signoff run --release`` have not yet been run on the 1.2 flow.
+LVS, DRC and timing at sign-off. ``make signoff`` on a clean checkout of
+commit 33e47d4, which has the same flow inputs, with an empty ``build/``
+then gave SIGNOFF PASS at both levels with every own check passing, and
+``signoff run --release`` gave SIGNOFF PASS at both levels on that build.
+Its databases are byte-identical to those of the development build. The
+first attempt of that run was made with HOME unset, and Magic crashed at
+start-up in the slice's LVS. The stages it had built were kept, and the
+sign-off steps ran again with HOME set to an empty folder. This is release
+1.2 (``runs/2026-12-27-release-1.2.rst``).
 
 Not run at release: any simulation with back-annotated delays, which the
 sign-off command does not make.

@@ -96,4 +96,20 @@ Date           Level      Commit      Stage          Setup WNS   Setup TNS   Hol
 2026-12-26     both       38cde08     --release      as above    0           as above    0         0      as above      2026-12-26-area-recovery
                                                                                                                         (development build,
                                                                                                                         PASS)
+2026-12-27     slice      33e47d4     sign-off       --          --          --          0         0      --            2026-12-27-release-1.2
+                                                                                                                        (release build, HOME
+                                                                                                                        unset: FAIL, lvs,
+                                                                                                                        Magic crashed)
+2026-12-27     slice      33e47d4     sign-off       +0.479 ns   0           +0.024 ns   0         0      330,662 um2   2026-12-27-release-1.2
+                                                                                                                        (release 1.2, clean
+                                                                                                                        build, PASS)
+2026-12-27     top        33e47d4     sign-off       +0.277 ns   0           +0.049 ns   0         0      284,534 um2   2026-12-27-release-1.2
+                                                                                                                        (release 1.2, clean
+                                                                                                                        build, PASS)
+2026-12-27     both       33e47d4     --release      as above    0           as above    0         0      as above      2026-12-27-release-1.2
+                                                                                                                        (PASS; --record, same
+                                                                                                                        rows)
+2026-12-27     top        trial       route          --          --          --          --        --     --            2026-12-27-release-1.2
+                                                                                                                        (antenna trial, not
+                                                                                                                        finished)
 =============  =========  ==========  =============  ==========  ==========  ==========  ========  =====  ============  ===============================

@@ -8,17 +8,28 @@ result record per packet. The top `ldm_top` holds the configuration banks, decod
 path. The hardened slice `ldm_slice` holds the per-session state of 512 sessions and is placed
 four times.
 
-![Routed top of release 1.1, four slices in the corners and the spine between them](runs/ldm_top_final_small.png)
+![Routed top of release 1.2, four slices in the corners and the spine between them](runs/ldm_top_final_small.png)
 
 The specification is in `doc/interface.rst` (ports, packets, records, reset) and `doc/plan.rst`
 (pipeline, floorplan, clock, budgets). `doc/design_review.rst` keeps the review findings,
 `doc/verification.rst` the test plan and what was run, and `doc/integration.rst` what chip
 integration receives.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Main carries the flow of release 1.2 from commit 38cde08 on. It takes out implementation cells
-at their cause, with the RTL, the bench, the constraints and every target unchanged:
+Release 1.2 is commit 33e47d4. `make signoff` on a clean checkout of it, with `build/` empty,
+built both levels from RTL to GDS and gave **SIGNOFF PASS** at both levels, and every own check,
+`make handoff` with its abstract check and `make cell-kinds` passed. `signoff run --release` on
+that build then gave **SIGNOFF PASS** at both levels, and `signoff run --record` on it wrote
+the rows of `runs/signoff.csv` again, with the same figures (`runs/2026-12-27-release-1.2.rst`).
+No item is open in `signoff/pending`. The stages took 2 h 33 min. The first attempt ran with
+HOME unset, and Magic crashed at start-up in the slice's LVS, so the sign-off steps ran again
+(51 min) with HOME set to an empty folder, on the stages already built. Every database of
+both levels is byte-identical to that of the development build of the same flow
+(`runs/2026-12-26-area-recovery.rst`).
+
+Release 1.2 takes out implementation cells at their cause, with the RTL, the bench, the
+constraints and every target unchanged:
 
 - tie cells are shared by up to 8 tied pins within 50 um, at both levels (plan, "Tie cells");
 - the slice's clock tree is built by the flow, with the same stages to every sink and a clock
@@ -31,16 +42,8 @@ at their cause, with the RTL, the bench, the constraints and every target unchan
 - a register that the top's tree builder hangs on an inner clock net moves to leaf level;
 - the top ECO's first round leaves antenna misses to the second round, which buffers them.
 
-The figures below marked "1.2 flow" come from a development build of that flow: the stages of
-both levels rebuilt from the release-1.1 build, whose synthesis is unchanged, and `signoff run
---record` on it at both levels, which gave **SIGNOFF PASS** for the slice and for the top and
-renewed the rows of `runs/signoff.csv` (`runs/2026-12-26-area-recovery.rst`). Every own check,
-`make handoff` and `make cell-kinds` passed on it, and `signoff run --release` on it then gave
-SIGNOFF PASS at both levels against those rows. The block places 80,375 cells against 95,212,
-and its power at sign-off is 74.64 mW against 84.90 mW.
-
-Release 1.2 itself is open. `make signoff` from a clean checkout with `build/` empty and
-`signoff run --release` have not been run on this flow yet.
+The block places 80,375 cells against 95,212 in release 1.1, and its power at sign-off is
+74.64 mW against 84.90 mW.
 
 ## Release 1.1
 
@@ -91,11 +94,11 @@ both levels (`runs/2026-12-25-release.rst`).
 
 Each figure names the run that made it. "1.0" is the release run of commit 1ae00be
 (`runs/2026-12-25-release.rst`). "1.1" is the build of release 1.1, `make signoff` on a clean
-checkout of 89b7164 (`runs/2026-12-26-release-1.1.rst`). "1.2 flow" is the development build
-of commit 38cde08 with `signoff run --record` on it (`runs/2026-12-26-area-recovery.rst`),
-not yet a release. "Sign-off" means `signoff run` on the run's build.
+checkout of 89b7164 (`runs/2026-12-26-release-1.1.rst`). "1.2" is the build of release 1.2,
+`make signoff` on a clean checkout of 33e47d4 (`runs/2026-12-27-release-1.2.rst`). "Sign-off"
+means `signoff run` on the run's build.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 flow, build of 38cde08 | Run |
+| Target | Limit | 1.0 | 1.1 | 1.2 | Run |
 |---|---|---|---|---|---|
 | Period, setup slack at slow corner with OCV | 8.57 ns, slack >= 0 | slice +0.445 ns; top +0.125 ns | slice +0.550 ns; top +0.432 ns | slice +0.479 ns; top +0.277 ns | sign-off |
 | Hold slack, fast corner | >= 0 | slice +0.031 ns; top +0.030 ns | slice +0.026 ns; top +0.048 ns | slice +0.024 ns; top +0.049 ns | sign-off |
@@ -123,8 +126,8 @@ added. Its aspect ratio is 3,979.68 x 2,458.68 um.
 
 ### Cells by kind
 
-Placed cells of the final databases (`make cell-kinds`), fill left out, for release 1.1 and
-the build of the 1.2 flow (commit 38cde08):
+Placed cells of the final databases (`make cell-kinds`), fill left out, for releases 1.1 and
+1.2:
 
 | Kind | Slice 1.1 | Slice 1.2 | Top own 1.1 | Top own 1.2 | Block 1.1 | Block 1.2 |
 |---|---|---|---|---|---|---|
@@ -149,17 +152,12 @@ limit toward the slice pins need (plan, "Cells by kind").
 
 ## Status
 
-Both levels give **SIGNOFF PASS** at release 1.1 (commit 89b7164) on the build of `make
+Both levels give **SIGNOFF PASS** at release 1.2 (commit 33e47d4) on the build of `make
 signoff` from a clean checkout of it with `build/` empty, and every own check passes there.
-Release 1.1 stays reproducible from that commit.
-
-The flow of release 1.2 (commit 38cde08) has a development build: `signoff run --record` on it
-gave SIGNOFF PASS at both levels, every own check passed, and `make
-handoff` and `make cell-kinds` passed (`runs/2026-12-26-area-recovery.rst`). Its rows are in
-`runs/signoff.csv`.
+Releases 1.0 (commit 1ae00be) and 1.1 (commit 89b7164) stay reproducible from their commits.
 
 **RTL freeze.** The RTL is frozen at commit c24a0f3 and did not change in closure, for 1.1 or
-for the 1.2 flow. The bench is locked.
+for 1.2. The bench is locked.
 
 Closed:
 - specification, plan, review table (R1 to R15), reference model and vectors;
@@ -182,16 +180,18 @@ Closed:
   (R9), slice utilization, TopMetal2 spacing, summed IR drop, latency and throughput, the top's
   congestion map (no overflow, `runs/ldm_top_congestion.png`), the top's floorplan;
 - hand-off views (`make handoff`) and the integration notes;
+- release 1.2: shared tie cells, the flow's own slice clock tree, repair buffers and antenna
+  diodes counted by stage and cause (`runs/2026-12-26-area-recovery.rst`), the slice at 52.0%,
+  and the release run of 33e47d4 (`runs/2026-12-27-release-1.2.rst`);
 - CI (`make ci`), 713 s on a clean clone of 38cde08 with an empty HOME.
 
 Open and weaknesses (`signoff/pending` is empty):
-- release 1.2: `make signoff` from a clean checkout with `build/` empty, and `signoff run
-  --release` on that build, have not been run on the 1.2 flow. The `--release` run that
-  passed was on the development build;
 - the top keeps 2,938 antenna diodes, most of them beside slice pins, because the slice's
   abstract carries no antenna figures for the top's check. A trial with gate and diffusion
   areas in the abstract, no diodes on global-route estimates and one diode per failing gate
-  was begun but not finished (`runs/2026-12-26-area-recovery.rst`);
+  gave 411 slice diodes against 481 and 458 top diodes after the first detailed route, but the
+  route after that repair converged slowly and the trial has no final top yet
+  (`runs/2026-12-27-release-1.2.rst`). It is not in release 1.2;
 - the route's antenna margin (20 in the slice, 40 at the top) is still set, although it changes
   no count in this kit (it scales only the partial ratios, which the kit defines on via layers
   alone) and no difference between the route's check and sign-off's could be measured, since
@@ -201,16 +201,24 @@ Open and weaknesses (`signoff/pending` is empty):
 - the slice's clock-pin slew is 136 ps against sign-off's 150 ps at typical, set by the clock
   trim's 0.2 ns bound, and its spread grew from 0.203 to 0.250 ns (plan limit 0.35 ns);
 - the top's setup slack is +0.277 ns against +0.432 ns in 1.1, on the port path from
-  `desc_valid`. We have not traced why;
-- the top's ECO routes the whole top again (41 minutes in the 1.1 build), because an
-  incremental route on the route stage's database stops with DRT-1231. We have not found why.
+  `desc_valid` into `u_framer.beat_data[121]`. The path had +1.128 ns in 1.1. Its buffer
+  tree is one level deeper and a nor2_1 drives over 300 um of wire to its load, so the data
+  arrives 0.82 ns later, and the ECO repairs only below 0.25 ns of slack
+  (`runs/2026-12-27-release-1.2.rst`);
+- the top's ECO routes the whole top again (its first round took 51 minutes in the 1.2
+  build), because an incremental route on the route stage's database stops with DRT-1231. We
+  have not found why.
   Reading that database back and routing it with no change already gives 51 spacing
   violations along the clock trunk, where the route stage had none. On the ECO's own final
   database the second round routes incrementally without trouble
   (`runs/2026-12-26-eco-timing.rst`);
-- in release 1.1 the flat skew is 0.562 ns (limit 0.7 ns), 61 ps of it from one flop,
-  `u_framer.beat_tag[4]`, on an inner clock net of the top. The 1.2 flow moves such a
-  register to leaf level, and in its build the flat skew is 0.534 ns;
+- the top's own diodes were looked at once by hand with a stricter copy of the kit's antenna
+  deck that counts only diodes as protection. Two gates of the top's logic read 200.8 and
+  200.2 against 200, which the kit's deck and sign-off pass. The slice had none. This is
+  not a check of the flow;
+- the first `make signoff` of 33e47d4 ran with HOME unset, and Magic crashed at start-up in
+  the slice's LVS. With HOME set to an empty folder it passed. CI, which runs no LVS, passes
+  with an empty HOME;
 - the bench kills 29 of 30 mutants in the slice and 27 of 30 in the top (17 of 20 in control
   logic at both levels); the survivors are listed in `doc/verification.rst`.
 
@@ -218,7 +226,8 @@ Open and weaknesses (`signoff/pending` is empty):
 
 The tools are those installed on the design machine: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout
-and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
+and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`. HOME must be set, if only to an
+empty folder, since Magic, which sign-off runs for LVS, crashes at start-up without it.
 
 | Command | What it does |
 |---|---|
@@ -227,7 +236,7 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
 | `make top-gds`, `make top-signoff` | the top to GDS against the slice's views, and its sign-off |
-| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (3 h 11 min on this machine for release 1.1, whose top ECO routes the whole top again, and 101 minutes for release 1.0) |
+| `make signoff` | every level from its sources through GDS and `signoff run`, then the own checks, `make handoff` and `make cell-kinds` (for release 1.2, 2 h 33 min of stages and 51 min of sign-off steps on this machine with a trial build beside it; 3 h 11 min for release 1.1, whose top ECO routes the whole top again, and 101 minutes for release 1.0) |
 | `make own-checks` | the project's own checks on the final layouts, the top's floorplan check among them |
 | `make top-check` | the top's floorplan check on `TOP_CHECK_DB` (the final top by default) |
 | `make top-check-placed`, `make check-top-floorplan-bad` | the same on a top floorplan against the placed slice, and its bad-input run with a 60 um channel (both in CI) |
