@@ -183,7 +183,8 @@ Closed:
 - release 1.2: shared tie cells, the flow's own slice clock tree, repair buffers and antenna
   diodes counted by stage and cause (`runs/2026-12-26-area-recovery.rst`), the slice at 52.0%,
   and the release run of 33e47d4 (`runs/2026-12-27-release-1.2.rst`);
-- CI (`make ci`), 713 s on a clean clone of 38cde08 with an empty HOME.
+- CI (`make ci`), 925 s on a clean clone of 3017ec2 with an empty HOME, with a trial build
+  beside it.
 
 Open and weaknesses (`signoff/pending` is empty):
 - the top keeps 2,938 antenna diodes, most of them beside slice pins, because the slice's
@@ -231,7 +232,7 @@ empty folder, since Magic, which sign-off runs for LVS, crashes at start-up with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, the top's `--early` run on its synthesized netlist, and the top's floorplan check against the placed slice with its bad-input run (713 s on 4 threads, clean clone of 38cde08 with an empty HOME) |
+| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice through placement with its gate, floorplan check and `signoff run --early`, the top's `--early` run on its synthesized netlist, and the top's floorplan check against the placed slice with its bad-input run (925 s on 4 threads, clean clone of 3017ec2 with an empty HOME, a trial build beside it) |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-final slice-gds` | the slice through clock tree, routing, ECO and GDS |
 | `make slice-views` | the slice's LEF abstract and Liberty views for the top, one corner a session |
