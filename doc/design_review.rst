@@ -143,7 +143,7 @@ netlists of both levels.
        error record with an undefined tag, which may equal the tag of the next
        request. The last two beats of a cut three-beat packet would look like
        a valid packet of undefined kind.
-     - A first-beat flag in the sideband. A beat without it, outside a packet,
-       is dropped with no record.
+     - A first-beat flag in the sideband, set on beat 0 only. A beat without
+       it, outside a packet, is dropped with no record.
      - ``test=reset``: the stray beat 1 and the cut three-beat packet after a
        reset give no record.

@@ -200,7 +200,7 @@ Port            ``func``                         ``shift``
 ``test_mode``   held at 0                        held at 1 for the whole test
 ``scan_en``     held at 0                        free, high to shift and low to capture
 ``rst_n``       timed, 3.2 ns                    held high, timed at 10 ns
-``scan_in``     timed, 3.2 ns                    timed, 10 ns
+``scan_in``     ignored, timed at 3.2 ns         timed, 10 ns
 ==============  ===============================  ====================================
 
 In the constraints, both test controls are held at 0 by case analysis in
@@ -218,7 +218,8 @@ assertion acts at once. Its release is synchronized in ``ldm_reset_sync``
 (two stages), and the synchronized reset goes to the slices as a timed
 signal. The block then needs at most 520 cycles to clear its memories before
 ``desc_ready`` rises. Beats of a packet begun before the reset are dropped,
-and the first packet after it must start with the first flag set.
+and the first packet after it must start with the first flag set. The first
+flag is set on beat 0 only.
 
 The slice
 ---------

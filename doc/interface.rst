@@ -37,15 +37,15 @@ the cycle of a transfer.
 Sideband
 --------
 
-=========  =====  ==================================================
+=========  =====  ==================================================================
 Bits       Name   Meaning
-=========  =====  ==================================================
+=========  =====  ==================================================================
 [0]        last   this beat ends the packet (every beat)
-[1]        first  this beat starts the packet (every beat)
+[1]        first  this beat starts the packet. It must be clear on every later beat.
 [4:2]      kind   request kind (first beat only)
 [12:5]     tag    8-bit tag, returned in the record (first beat only)
 [15:13]    --     reserved, ignored
-=========  =====  ==================================================
+=========  =====  ==================================================================
 
 ================  =====  ==================================================
 Kind              Code   Request
@@ -65,8 +65,9 @@ Framing
 
 A packet starts at a beat that has ``first`` set while no packet is open,
 and ends at the next beat that has ``last`` set. Beat 0 is the first beat of
-the packet. Beat 1 is the second. A ``first`` flag on a later beat of an open
-packet has no meaning. Every valid packet is exactly two beats long.
+the packet. Beat 1 is the second. The block ignores ``first`` on a later beat
+of an open packet. It must still be clear there, because after a reset such a
+beat would start a packet. Every valid packet is exactly two beats long.
 
 * A beat that has ``first`` clear while no packet is open is taken and
   dropped, and gives no record. This is how the leftovers of a packet that
@@ -211,8 +212,8 @@ ETH-LM and MPLS-LM
     With ``loss_clamp`` set a negative loss is reported as 0, and the flag
     is still set. If ``loss_ref`` is clear, both losses
     are reported as 0 with flag NOREF and no negative flags. The four
-    counters are stored and ``loss_ref`` is set. The delay part of the
-    state is kept.
+    counters are stored and ``loss_ref`` is set. The last delay,
+    ``delay_ref`` and the bins are kept.
 
 ETH-DM and MPLS-DM
     If the session is disabled, an error record (DISABLED) is returned and
@@ -298,14 +299,16 @@ one more beat, so the processor may hold ``desc_valid`` high and rely on it.
 With ``res_ready`` high and two-beat packets offered back to back, it stays
 high and one record leaves every two cycles.
 
-A record leaves 9 or 10 cycles after the last beat of its packet, when
-nothing is queued ahead of it. The request is handed to its slice only in
-every second cycle, so a request that completes in the other phase waits one
-cycle. Up to nine requests may be handed to the slices before their records
+With ``res_ready`` high and every packet ending at least two cycles after the
+one before it, a record leaves 9 or 10 cycles after the last beat of its
+packet. The request is handed to its slice only in every second cycle, so a
+request that completes in the other phase waits one cycle. Up to nine requests may be handed to the slices before their records
 are taken, since the block stores nine records (an output register and eight
-entries behind it). While ``res_ready`` is low the block stops taking beats
-once that store is promised and its input stages are full, and takes beats
-again as records are taken. No record is lost or reordered.
+entries behind it). The input stages hold two packets: one waiting for its
+issue slot, and one whose last beat is in the input register. With
+``res_ready`` low the block therefore takes beats until eleven packets are
+waiting for their records, holds ``desc_ready`` low after that, and takes
+beats again as records are taken. No record is lost or reordered.
 
 Reset
 -----
@@ -323,7 +326,8 @@ a packet begun before the reset are dropped as described under framing.
 Test ports
 ----------
 
-``scan_en`` and ``test_mode`` must be low in functional mode. In scan shift
+``scan_en`` and ``test_mode`` must be low in functional mode. In functional
+mode ``scan_in`` is ignored and ``scan_out`` is free. In scan shift
 ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` must be held high
 to keep the registers out of reset. ``scan_in`` feeds eight chains, each
 through a part of the top and then one chain of one slice, to ``scan_out``.
